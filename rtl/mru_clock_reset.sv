@@ -1,0 +1,107 @@
+// Clock dividers, domain roots and reset synchronizers of the block.
+module mru_clock_reset (
+  input  logic clk_core,
+  input  logic scan_clk,
+  input  logic scan_en,
+  input  logic clk_div_sync,
+  input  logic rst_core_n,
+  input  logic rst_div2_n,
+  input  logic rst_div4_n,
+  output logic core_clk,
+  output logic div2_clk,
+  output logic div4_clk,
+  output logic rst_core,
+  output logic rst_div2,
+  output logic rst_div4,
+  output logic div2_edge_next,       // this core cycle ends on a div2 rise
+  output logic div4_edge_next        // this core cycle ends on a div4 rise
+);
+
+  logic       sync_pulse;
+  logic [1:0] phase;
+  logic       phase_last;
+  logic       div2_gated;
+  logic       div4_gated;
+
+  // PHASE COUNTER
+  // Runs on the raw clk_core and is cleared only by the sync pulse, so no
+  // domain reset or scan shift moves the divider phase.
+  always_ff @(posedge clk_core) begin
+    sync_pulse <= clk_div_sync;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (sync_pulse) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  assign phase_last = phase[1] & phase[0];
+
+  assign div2_edge_next = phase[0];
+  assign div4_edge_next = phase_last;
+
+  // DIVIDED CLOCKS
+  // Each divided clock is a gated clk_core pulse, so it rises with clk_core
+  // and is never high while clk_core is low.
+  mru_clock_gate u_gate_div2 (
+    .clk       (clk_core),
+    .enable    (phase[0]),
+    .scan_en   (scan_en),
+    .gated_clk (div2_gated)
+  );
+
+  mru_clock_gate u_gate_div4 (
+    .clk       (clk_core),
+    .enable    (phase_last),
+    .scan_en   (scan_en),
+    .gated_clk (div4_gated)
+  );
+
+  // DOMAIN ROOTS
+  mru_clock_mux u_mux_core (
+    .func_clk (clk_core),
+    .scan_clk (scan_clk),
+    .scan_en  (scan_en),
+    .root_clk (core_clk)
+  );
+
+  mru_clock_mux u_mux_div2 (
+    .func_clk (div2_gated),
+    .scan_clk (scan_clk),
+    .scan_en  (scan_en),
+    .root_clk (div2_clk)
+  );
+
+  mru_clock_mux u_mux_div4 (
+    .func_clk (div4_gated),
+    .scan_clk (scan_clk),
+    .scan_en  (scan_en),
+    .root_clk (div4_clk)
+  );
+
+  // RESET SYNCHRONIZERS
+  mru_reset_sync u_sync_core (
+    .clk     (core_clk),
+    .reset_n (rst_core_n),
+    .scan_en (scan_en),
+    .reset   (rst_core)
+  );
+
+  mru_reset_sync u_sync_div2 (
+    .clk     (div2_clk),
+    .reset_n (rst_div2_n),
+    .scan_en (scan_en),
+    .reset   (rst_div2)
+  );
+
+  mru_reset_sync u_sync_div4 (
+    .clk     (div4_clk),
+    .reset_n (rst_div4_n),
+    .scan_en (scan_en),
+    .reset   (rst_div4)
+  );
+
+endmodule

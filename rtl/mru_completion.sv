@@ -1,0 +1,176 @@
+// Completion merge of both paths and the mesh completion stream.
+module mru_completion (
+  // CLOCK AND RESET
+  input  logic                            core_clk,
+  input  logic                            rst_core,
+
+  // PATH STATE
+  input  logic                            live_a,
+  input  logic                            live_b,
+  input  logic [15:0]                     ack_seq_a,
+  input  logic [15:0]                     ack_seq_b,
+  output logic                            merge_live_a,
+  output logic                            merge_live_b,
+  output logic [15:0]                     merge_ack_seq_a,
+  output logic [15:0]                     merge_ack_seq_b,
+  input  logic [15:0]                     mark_seq_a,
+  input  logic [15:0]                     mark_seq_b,
+
+  // TRACKER
+  output logic                            retire_read,
+  output logic [mru_pkg::INDEX_WIDTH-1:0] retire_index,
+  input  logic [11:0]                     retire_tag,
+  input  logic [16:0]                     retire_region,
+
+  // COMPLETION
+  output logic                            mesh_cpl_valid,
+  input  logic                            mesh_cpl_ready,
+  output logic [11:0]                     mesh_cpl_tag,
+
+  // RETIRE
+  output logic [15:0]                     retire_seq,
+  output logic                            retire_report_valid,
+  output logic [16:0]                     retire_report_region
+);
+
+  localparam int IW    = mru_pkg::INDEX_WIDTH;
+  localparam int DEPTH = mru_pkg::TRACKER_DEPTH;
+
+  localparam logic [IW-1:0] LAST_INDEX = IW'(DEPTH - 1);
+
+  logic          live_a_q;
+  logic          live_b_q;
+  logic [15:0]   ack_a_q;
+  logic [15:0]   ack_b_q;
+  logic [15:0]   freed_a;
+  logic [15:0]   freed_b;
+
+  logic [15:0]   read_seq_q;     // next entry to read from the tracker
+  logic [IW-1:0] read_index_q;
+  logic          room_a_q;       // FREED_A lies beyond the read pointer
+  logic          room_b_q;
+  logic [15:0]   room_a_keep;
+  logic [15:0]   room_a_step;
+  logic [15:0]   room_b_keep;
+  logic [15:0]   room_b_step;
+  logic          read;
+  logic          fetched_q;      // tracker read register holds the next line to retire
+  logic          retire;
+
+  logic [15:0]   retire_seq_q;
+
+  // COPIES BESIDE THE MERGE
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      live_a_q <= 1'b0;
+      live_b_q <= 1'b0;
+      ack_a_q  <= 16'd0;
+      ack_b_q  <= 16'd0;
+    end else begin
+      live_a_q <= live_a;
+      live_b_q <= live_b;
+      ack_a_q  <= ack_seq_a;
+      ack_b_q  <= ack_seq_b;
+    end
+  end
+
+  assign merge_live_a    = live_a_q;
+  assign merge_live_b    = live_b_q;
+  assign merge_ack_seq_a = ack_a_q;
+  assign merge_ack_seq_b = ack_b_q;
+
+  // FREED POINTERS
+  assign freed_a = live_a_q ? ack_a_q : mark_seq_a;
+  assign freed_b = live_b_q ? ack_b_q : mark_seq_b;
+
+  // ROOM AHEAD OF THE READ POINTER
+  // Both distances are formed before the read decision, with and without the step, so the
+  // decision only selects a registered bit. A FREED pointer behind the read pointer (bit 15 of
+  // the distance set) gives no room. That happens for a few lines after a path comes up, while
+  // the merge still sees it down and its mark walker runs past the new ACK.
+  assign room_a_keep = freed_a - read_seq_q;
+  assign room_a_step = freed_a + ~read_seq_q;
+  assign room_b_keep = freed_b - read_seq_q;
+  assign room_b_step = freed_b + ~read_seq_q;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      room_a_q <= 1'b0;
+      room_b_q <= 1'b0;
+    end else if (read) begin
+      room_a_q <= (room_a_step != 16'd0) && !room_a_step[15];
+      room_b_q <= (room_b_step != 16'd0) && !room_b_step[15];
+    end else begin
+      room_a_q <= (room_a_keep != 16'd0) && !room_a_keep[15];
+      room_b_q <= (room_b_keep != 16'd0) && !room_b_keep[15];
+    end
+  end
+
+  // TRACKER READ
+  assign retire = fetched_q && (!mesh_cpl_valid || mesh_cpl_ready);
+  assign read   = room_a_q && room_b_q && (!fetched_q || retire);
+
+  assign retire_read  = read;
+  assign retire_index = read_index_q;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      read_seq_q   <= 16'd0;
+      read_index_q <= '0;
+      fetched_q    <= 1'b0;
+    end else begin
+      if (read) begin
+        read_seq_q <= read_seq_q + 16'd1;
+        if (read_index_q == LAST_INDEX) begin
+          read_index_q <= '0;
+        end else begin
+          read_index_q <= read_index_q + 1'b1;
+        end
+      end
+      if (read) begin
+        fetched_q <= 1'b1;
+      end else if (retire) begin
+        fetched_q <= 1'b0;
+      end
+    end
+  end
+
+  // COMPLETION PORT
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      mesh_cpl_valid <= 1'b0;
+    end else if (retire) begin
+      mesh_cpl_valid <= 1'b1;
+    end else if (mesh_cpl_ready) begin
+      mesh_cpl_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (retire) begin
+      mesh_cpl_tag <= retire_tag;
+    end
+  end
+
+  // RETIRE POINTER AND REPORT
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      retire_seq_q        <= 16'd0;
+      retire_report_valid <= 1'b0;
+    end else begin
+      retire_report_valid <= retire;
+      if (retire) begin
+        retire_seq_q <= retire_seq_q + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (retire) begin
+      retire_report_region <= retire_region;
+    end
+  end
+
+  assign retire_seq = retire_seq_q;
+
+endmodule
