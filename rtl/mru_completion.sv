@@ -17,7 +17,6 @@ module mru_completion (
   input  logic [15:0]                     mark_seq_b,
 
   // TRACKER
-  output logic                            retire_read,
   output logic [mru_pkg::INDEX_WIDTH-1:0] retire_index,
   input  logic [11:0]                     retire_tag,
   input  logic [16:0]                     retire_region,
@@ -28,6 +27,7 @@ module mru_completion (
   output logic [11:0]                     mesh_cpl_tag,
 
   // RETIRE
+  output logic                            retire,
   output logic [15:0]                     retire_seq,
   output logic                            retire_report_valid,
   output logic [16:0]                     retire_report_region
@@ -45,19 +45,14 @@ module mru_completion (
   logic [15:0]   freed_a;
   logic [15:0]   freed_b;
 
-  logic [15:0]   read_seq_q;     // next entry to read from the tracker
-  logic [IW-1:0] read_index_q;
-  logic          room_a_q;       // FREED_A lies beyond the read pointer
+  logic [15:0]   retire_seq_q;   // RETIRE, next line to complete
+  logic [IW-1:0] retire_index_q;
+  logic          room_a_q;       // FREED_A lies beyond RETIRE
   logic          room_b_q;
   logic [15:0]   room_a_keep;
   logic [15:0]   room_a_step;
   logic [15:0]   room_b_keep;
   logic [15:0]   room_b_step;
-  logic          read;
-  logic          fetched_q;      // tracker read register holds the next line to retire
-  logic          retire;
-
-  logic [15:0]   retire_seq_q;
 
   // COPIES BESIDE THE MERGE
   always_ff @(posedge core_clk) begin
@@ -83,21 +78,20 @@ module mru_completion (
   assign freed_a = live_a_q ? ack_a_q : mark_seq_a;
   assign freed_b = live_b_q ? ack_b_q : mark_seq_b;
 
-  // ROOM AHEAD OF THE READ POINTER
-  // Both distances are formed before the read decision, with and without the step, so the
-  // decision only selects a registered bit. A FREED pointer behind the read pointer (bit 15 of
-  // the distance set) gives no room. That happens for a few lines after a path comes up, while
-  // the merge still sees it down and its mark walker runs past the new ACK.
-  assign room_a_keep = freed_a - read_seq_q;
-  assign room_a_step = freed_a + ~read_seq_q;
-  assign room_b_keep = freed_b - read_seq_q;
-  assign room_b_step = freed_b + ~read_seq_q;
+  // ROOM AHEAD OF RETIRE
+  // Both distances are formed before the retire decision, with and without the step, so the
+  // decision only selects a registered bit. Distances are modulo 2^16 and never above DEPTH,
+  // so bit 15 set means FREED is behind and gives no room.
+  assign room_a_keep = freed_a - retire_seq_q;
+  assign room_a_step = freed_a + ~retire_seq_q;
+  assign room_b_keep = freed_b - retire_seq_q;
+  assign room_b_step = freed_b + ~retire_seq_q;
 
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
       room_a_q <= 1'b0;
       room_b_q <= 1'b0;
-    end else if (read) begin
+    end else if (retire) begin
       room_a_q <= (room_a_step != 16'd0) && !room_a_step[15];
       room_b_q <= (room_b_step != 16'd0) && !room_b_step[15];
     end else begin
@@ -106,34 +100,27 @@ module mru_completion (
     end
   end
 
-  // TRACKER READ
-  assign retire = fetched_q && (!mesh_cpl_valid || mesh_cpl_ready);
-  assign read   = room_a_q && room_b_q && (!fetched_q || retire);
-
-  assign retire_read  = read;
-  assign retire_index = read_index_q;
+  // RETIRE
+  // The tracker read mux feeds the port register directly, so a line retires in the cycle
+  // after both FREED pointers pass it.
+  assign retire       = room_a_q && room_b_q && (!mesh_cpl_valid || mesh_cpl_ready);
+  assign retire_index = retire_index_q;
 
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
-      read_seq_q   <= 16'd0;
-      read_index_q <= '0;
-      fetched_q    <= 1'b0;
-    end else begin
-      if (read) begin
-        read_seq_q <= read_seq_q + 16'd1;
-        if (read_index_q == LAST_INDEX) begin
-          read_index_q <= '0;
-        end else begin
-          read_index_q <= read_index_q + 1'b1;
-        end
-      end
-      if (read) begin
-        fetched_q <= 1'b1;
-      end else if (retire) begin
-        fetched_q <= 1'b0;
+      retire_seq_q   <= 16'd0;
+      retire_index_q <= '0;
+    end else if (retire) begin
+      retire_seq_q <= retire_seq_q + 16'd1;
+      if (retire_index_q == LAST_INDEX) begin
+        retire_index_q <= '0;
+      end else begin
+        retire_index_q <= retire_index_q + 1'b1;
       end
     end
   end
+
+  assign retire_seq = retire_seq_q;
 
   // COMPLETION PORT
   always_ff @(posedge core_clk) begin
@@ -152,16 +139,12 @@ module mru_completion (
     end
   end
 
-  // RETIRE POINTER AND REPORT
+  // RETIRE REPORT
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
-      retire_seq_q        <= 16'd0;
       retire_report_valid <= 1'b0;
     end else begin
       retire_report_valid <= retire;
-      if (retire) begin
-        retire_seq_q <= retire_seq_q + 16'd1;
-      end
     end
   end
 
@@ -170,7 +153,5 @@ module mru_completion (
       retire_report_region <= retire_region;
     end
   end
-
-  assign retire_seq = retire_seq_q;
 
 endmodule

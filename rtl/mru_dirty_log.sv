@@ -15,7 +15,6 @@ module mru_dirty_log (
   input  logic [15:0]                     ack_seq_b,
   input  logic [15:0]                     head_seq,
   input  logic [mru_pkg::INDEX_WIDTH-1:0] head_index,
-  input  logic [15:0]                     retire_seq,
 
   // TRACKER
   output logic                            mark_read_a,
@@ -51,7 +50,7 @@ module mru_dirty_log (
   localparam int DEPTH = mru_pkg::TRACKER_DEPTH;
 
   localparam logic [IW-1:0] LAST_INDEX   = IW'(DEPTH - 1);
-  localparam logic [IW:0]   DEPTH_OFFSET = (IW + 1)'(DEPTH);
+  localparam logic [IW-1:0] DEPTH_WRAP   = IW'(DEPTH);   // adds DEPTH modulo 2^IW
 
   // MARK WALKERS
   logic [1:0]           walk_live;
@@ -62,10 +61,9 @@ module mru_dirty_log (
   logic [1:0][IW-1:0]   read_index_q;
   logic [1:0]           pending_q;       // walk_region holds a mark not yet taken
   logic [1:0]           caught_up_q;
-  logic [1:0][15:0]     ack_lead;
-  logic [1:0][15:0]     start_seq;
+  logic [IW:0]          head_offset;     // HEAD's index less HEAD, modulo 2^(IW+1)
   logic [1:0][IW:0]     start_offset;
-  logic [1:0][IW:0]     start_wrapped;
+  logic [1:0][IW-1:0]   start_wrapped;
   logic [1:0][IW-1:0]   start_index;
   logic [1:0]           issue;
 
@@ -82,11 +80,17 @@ module mru_dirty_log (
   // OPERATION
   logic                 op_valid;
   logic [16:0]          op_region;
-  logic [2:0]           op_bank;
   logic                 op_hit;
   logic                 op_same;
   logic                 op_rmw;
-  logic                 op_read;
+
+  // READ STAGE
+  logic                 read_valid_q;
+  logic [2:0]           read_bank_q;
+  logic [7:0]           read_addr_q;
+  logic [5:0]           read_bit_q;
+  logic                 read_set_q;
+  logic                 read_forward_q;  // takes the word of the operation ahead, not the bank
 
   // WRITE STAGE
   logic                 write_valid_q;
@@ -94,11 +98,11 @@ module mru_dirty_log (
   logic [7:0]           write_addr_q;
   logic [5:0]           write_bit_q;
   logic                 write_set_q;
-  logic                 write_forward_q; // modify the word written last cycle, not rdata
-  logic [63:0]          forward_q;
-  logic [63:0]          write_source;
+  logic                 write_forward_q;
   logic [63:0]          write_mask;
-  logic [63:0]          write_word;
+  logic [1:0][63:0]     row_source;
+  logic [1:0][63:0]     row_word;
+  logic [1:0][63:0]     forward_q;       // word written last in each row
 
   // FILTER
   logic [7:0]           filter_valid_q;
@@ -119,7 +123,7 @@ module mru_dirty_log (
   logic [7:0]           bank_ce;
   logic [7:0]           bank_we;
   logic [7:0][7:0]      bank_addr;
-  logic [63:0]          bank_wdata;
+  logic [7:0][63:0]     bank_wdata;
   logic [7:0][63:0]     bank_rdata;
 
   assign walk_live   = {live_b, live_a};
@@ -127,15 +131,15 @@ module mru_dirty_log (
   assign walk_region = {mark_region_b, mark_region_a};
 
   // WALKER START POINT
-  // While the merge sees the path live, MARK follows its ACK copy, or RETIRE where the ACK lags
-  // it, and the ring index of that line is worked out from HEAD's own index. The clamp keeps
-  // the start within DEPTH lines of HEAD, so the index stays inside the ring.
+  // While the merge sees the path live, MARK follows its ACK copy, and the ring index of that
+  // line is worked out from HEAD's own index. ACK never trails HEAD by more than DEPTH lines,
+  // so one correction by DEPTH brings the index into the ring.
+  assign head_offset = {1'b0, head_index} - head_seq[IW:0];
+
   for (genvar path = 0; path < 2; path++) begin : g_start
-    assign ack_lead[path]      = walk_ack[path] - retire_seq;
-    assign start_seq[path]     = ack_lead[path][15] ? retire_seq : walk_ack[path];
-    assign start_offset[path]  = {1'b0, head_index} - head_seq[IW:0] + start_seq[path][IW:0];
-    assign start_wrapped[path] = start_offset[path] + DEPTH_OFFSET;
-    assign start_index[path]   = start_offset[path][IW] ? start_wrapped[path][IW-1:0]
+    assign start_offset[path]  = head_offset + walk_ack[path][IW:0];
+    assign start_wrapped[path] = start_offset[path][IW-1:0] + DEPTH_WRAP;
+    assign start_index[path]   = start_offset[path][IW] ? start_wrapped[path]
                                                         : start_offset[path][IW-1:0];
   end
 
@@ -152,8 +156,8 @@ module mru_dirty_log (
         read_index_q[path] <= '0;
         pending_q[path]    <= 1'b0;
       end else if (walk_live[path]) begin
-        mark_seq_q[path]   <= start_seq[path];
-        read_seq_q[path]   <= start_seq[path];
+        mark_seq_q[path]   <= walk_ack[path];
+        read_seq_q[path]   <= walk_ack[path];
         read_index_q[path] <= start_index[path];
         pending_q[path]    <= 1'b0;
       end else begin
@@ -191,33 +195,37 @@ module mru_dirty_log (
   assign mark_caught_up_b = caught_up_q[1];
 
   // REQUEST CHECKS
-  // A request goes ahead when its bank is not being written, when it modifies the word being
-  // written (forwarded), or, for a mark, when the bank's filter holds its region.
+  // A granted operation reads its bank in the next cycle, while the operation now in the read
+  // stage writes. A request therefore goes ahead when its bank differs from that operation's,
+  // when it modifies the same word (the write is forwarded), or, for a mark, when the bank's
+  // filter holds its region.
   for (genvar path = 0; path < 2; path++) begin : g_check
     assign mark_hit[path]  = filter_valid_q[walk_region[path][8:6]]
                           && (filter_q[walk_region[path][8:6]]
                               == {walk_region[path][16:9], walk_region[path][5:0]});
-    assign mark_same[path] = write_valid_q
-                          && (write_bank_q == walk_region[path][8:6])
-                          && (write_addr_q == walk_region[path][16:9]);
+    assign mark_same[path] = read_valid_q
+                          && (read_bank_q == walk_region[path][8:6])
+                          && (read_addr_q == walk_region[path][16:9]);
     assign mark_go[path]   = pending_q[path]
                           && !sweep_busy_q
                           && (mark_hit[path]
                               || mark_same[path]
-                              || !write_valid_q
-                              || (write_bank_q != walk_region[path][8:6]));
+                              || !read_valid_q
+                              || (read_bank_q != walk_region[path][8:6]));
   end
 
-  assign clear_same = write_valid_q
-                   && (write_bank_q == clear_region[8:6])
-                   && (write_addr_q == clear_region[16:9]);
+  // A clear waits while the mark report names its region, because the resync walker decided
+  // on the clear before it saw that mark.
+  assign clear_same = read_valid_q
+                   && (read_bank_q == clear_region[8:6])
+                   && (read_addr_q == clear_region[16:9]);
   assign clear_go   = !sweep_busy_q
-                   && (clear_same || !write_valid_q || (write_bank_q != clear_region[8:6]));
+                   && !(mark_report_valid && (mark_report_region == clear_region))
+                   && (clear_same || !read_valid_q || (read_bank_q != clear_region[8:6]));
 
   // ARBITRATION
-  // A clear request holds off both walkers, so every mark taken before a release decision has
-  // already been reported to the resync walker, and every mark taken later lands after the
-  // clear.
+  // A clear request holds off both walkers, so a mark of its region either reached the resync
+  // walker's flag before the request or lands after the clear.
   assign clear_ready = clear_go;
   assign clear_take  = clear_valid && clear_go;
   assign take[0]     = !clear_valid && mark_go[0] && (!turn_q || !mark_go[1]);
@@ -236,13 +244,11 @@ module mru_dirty_log (
   // SELECTED OPERATION
   assign op_valid  = clear_take || take[0] || take[1];
   assign op_region = clear_take ? clear_region : (take[0] ? walk_region[0] : walk_region[1]);
-  assign op_bank   = op_region[8:6];
   assign op_hit    = (take[0] && mark_hit[0]) || (take[1] && mark_hit[1]);
   assign op_same   = (clear_take && clear_same)
                   || (take[0] && mark_same[0])
                   || (take[1] && mark_same[1]);
   assign op_rmw    = op_valid && !op_hit;
-  assign op_read   = op_rmw && !op_same;
 
   // MARK REPORT
   always_ff @(posedge core_clk) begin
@@ -259,32 +265,58 @@ module mru_dirty_log (
     end
   end
 
-  // WRITE STAGE
+  // READ STAGE
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
-      write_valid_q <= 1'b0;
+      read_valid_q <= 1'b0;
     end else begin
-      write_valid_q <= op_rmw;
+      read_valid_q <= op_rmw;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (op_rmw) begin
-      write_bank_q    <= op_bank;
-      write_addr_q    <= op_region[16:9];
-      write_bit_q     <= op_region[5:0];
-      write_set_q     <= !clear_take;
-      write_forward_q <= op_same;
+      read_bank_q    <= op_region[8:6];
+      read_addr_q    <= op_region[16:9];
+      read_bit_q     <= op_region[5:0];
+      read_set_q     <= !clear_take;
+      read_forward_q <= op_same;
     end
   end
 
-  assign write_source = write_forward_q ? forward_q : bank_rdata[write_bank_q];
-  assign write_mask   = 64'd1 << write_bit_q;
-  assign write_word   = write_set_q ? (write_source | write_mask) : (write_source & ~write_mask);
+  // WRITE STAGE
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      write_valid_q <= 1'b0;
+    end else begin
+      write_valid_q <= read_valid_q;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
-    if (write_valid_q) begin
-      forward_q <= write_word;
+    if (read_valid_q) begin
+      write_bank_q    <= read_bank_q;
+      write_addr_q    <= read_addr_q;
+      write_bit_q     <= read_bit_q;
+      write_set_q     <= read_set_q;
+      write_forward_q <= read_forward_q;
+    end
+  end
+
+  assign write_mask = 64'd1 << write_bit_q;
+
+  // Each row of four banks has its own modify logic and forward register, so no word crosses
+  // the keep-out between the rows.
+  for (genvar row = 0; row < 2; row++) begin : g_row
+    assign row_source[row] = write_forward_q ? forward_q[row]
+                                             : bank_rdata[{row[0], write_bank_q[1:0]}];
+    assign row_word[row]   = write_set_q ? (row_source[row] | write_mask)
+                                         : (row_source[row] & ~write_mask);
+
+    always_ff @(posedge core_clk) begin
+      if (write_valid_q && (write_bank_q[2] == row[0])) begin
+        forward_q[row] <= row_word[row];
+      end
     end
   end
 
@@ -297,22 +329,22 @@ module mru_dirty_log (
         filter_valid_q[bank] <= 1'b0;
       end else if (log_clear) begin
         filter_valid_q[bank] <= 1'b0;
-      end else if (op_rmw && (op_bank == 3'(bank))) begin
+      end else if (op_rmw && (op_region[8:6] == 3'(bank))) begin
         filter_valid_q[bank] <= !clear_take;
       end
     end
 
     always_ff @(posedge core_clk) begin
-      if (op_rmw && !clear_take && (op_bank == 3'(bank))) begin
+      if (op_rmw && !clear_take && (op_region[8:6] == 3'(bank))) begin
         filter_q[bank] <= {op_region[16:9], op_region[5:0]};
       end
     end
   end
 
   // SWEEP
-  // The sweep waits one cycle for a write already in the write stage, then writes all eight
-  // banks at one address per cycle.
-  assign sweep_write = sweep_busy_q && !write_valid_q;
+  // The sweep starts once the read and write stages are empty, then writes all eight banks at
+  // one address per cycle.
+  assign sweep_write = sweep_busy_q && !read_valid_q && !write_valid_q;
 
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
@@ -337,7 +369,7 @@ module mru_dirty_log (
   assign scan_bank  = scan_word[2:0];
   assign scan_ready = !sweep_busy_q
                    && !(write_valid_q && (write_bank_q == scan_bank))
-                   && !(op_read && (op_bank == scan_bank));
+                   && !(read_valid_q && !read_forward_q && (read_bank_q == scan_bank));
   assign scan_take  = scan_valid && scan_ready;
 
   always_ff @(posedge core_clk) begin
@@ -349,19 +381,18 @@ module mru_dirty_log (
   assign scan_data = bank_rdata[scan_bank_q];
 
   // BANKS
-  assign bank_wdata = sweep_write ? {64{sweep_ones_q}} : write_word;
-
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     logic bank_write;
     logic bank_read;
     logic bank_scan;
 
     assign bank_write = write_valid_q && (write_bank_q == 3'(bank));
-    assign bank_read  = op_read && (op_bank == 3'(bank));
+    assign bank_read  = read_valid_q && !read_forward_q && (read_bank_q == 3'(bank));
     assign bank_scan  = scan_take && (scan_bank == 3'(bank));
 
-    assign bank_ce[bank] = sweep_write || bank_write || bank_read || bank_scan;
-    assign bank_we[bank] = sweep_write || bank_write;
+    assign bank_ce[bank]    = sweep_write || bank_write || bank_read || bank_scan;
+    assign bank_we[bank]    = sweep_write || bank_write;
+    assign bank_wdata[bank] = sweep_write ? {64{sweep_ones_q}} : row_word[bank / 4];
 
     always_comb begin
       if (sweep_write) begin
@@ -369,7 +400,7 @@ module mru_dirty_log (
       end else if (bank_write) begin
         bank_addr[bank] = write_addr_q;
       end else if (bank_read) begin
-        bank_addr[bank] = op_region[16:9];
+        bank_addr[bank] = read_addr_q;
       end else begin
         bank_addr[bank] = scan_word[10:3];
       end
@@ -380,7 +411,7 @@ module mru_dirty_log (
       .ce    (bank_ce[bank]),
       .we    (bank_we[bank]),
       .addr  (bank_addr[bank]),
-      .wdata (bank_wdata),
+      .wdata (bank_wdata[bank]),
       .rdata (bank_rdata[bank])
     );
   end

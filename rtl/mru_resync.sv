@@ -56,6 +56,7 @@ module mru_resync (
   logic [ENTRIES-1:0]        retire_hit;
   logic [ENTRIES-1:0]        done_hit;
   logic [ENTRIES-1:0]        word_hit;         // entry lies in the word being read
+  logic [ENTRIES-1:0]        watched;          // entry handed to the copy engine
   logic                      table_full;
 
   // COMPLETIONS
@@ -85,6 +86,7 @@ module mru_resync (
 
   logic                      rgn_valid_q;
   logic [16:0]               rgn_number_q;
+  logic [ENTRIES-1:0]        rgn_entry_q;      // table entry of the region on mesh_rgn_number
   logic [31:0]               streamed_q;
 
   assign running = resync_en && live_a && live_b;
@@ -105,11 +107,14 @@ module mru_resync (
   end
 
   // TABLE MATCHES
+  // Reports count only once the copy engine holds the region, since the copy starts later and
+  // covers every line written before it.
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      mark_hit[entry]   = mark_report_valid && entry_valid_q[entry]
+      watched[entry]    = entry_valid_q[entry] && !(rgn_valid_q && rgn_entry_q[entry]);
+      mark_hit[entry]   = mark_report_valid && watched[entry]
                        && (entry_region_q[entry] == mark_report_region);
-      retire_hit[entry] = retire_report_valid && entry_valid_q[entry]
+      retire_hit[entry] = retire_report_valid && watched[entry]
                        && (entry_region_q[entry] == retire_report_region);
       done_hit[entry]   = done_valid_q && entry_valid_q[entry]
                        && (entry_region_q[entry] == done_number_q);
@@ -129,9 +134,10 @@ module mru_resync (
   end
 
   // RELEASE
-  // One entry is released per cycle. The flag check includes this cycle's reports, and the
-  // log takes no mark while a clear is requested, so a mark either flags the entry or lands
-  // after the clear.
+  // One entry is released per cycle. The log refuses a clear for the region of the mark it
+  // reports in the same cycle, and the request is withdrawn a cycle later when that report has
+  // set the flag. A retire report needs no such guard, because every line older than the hold
+  // point was reported a cycle before entry_passed_q could rise.
   always_comb begin
     release_pick   = '0;
     release_region = '0;
@@ -141,7 +147,7 @@ module mru_resync (
         release_pick   = '0;
         release_pick[entry] = 1'b1;
         release_region = entry_region_q[entry];
-        release_dirty  = entry_flag_q[entry] || mark_hit[entry] || retire_hit[entry];
+        release_dirty  = entry_flag_q[entry];
       end
     end
   end
@@ -221,7 +227,13 @@ module mru_resync (
   end
 
   // SCAN READ
-  assign scan_valid = running && !sweep_busy && !scan_wait_q && (held_word_q == 64'd0);
+  // No word is read in a cycle that requests a clear. The table loses that entry at the end of
+  // the cycle, before the word arrives, while the read would still see the bit set.
+  assign scan_valid = running
+                   && !sweep_busy
+                   && !scan_wait_q
+                   && !clear_valid
+                   && (held_word_q == 64'd0);
   assign scan_word  = scan_word_q;
 
   always_ff @(posedge core_clk) begin
@@ -288,6 +300,7 @@ module mru_resync (
   always_ff @(posedge core_clk) begin
     if (insert) begin
       rgn_number_q <= {held_index_q, lowest_index};
+      rgn_entry_q  <= free_pick;
     end
   end
 

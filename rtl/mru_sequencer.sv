@@ -16,6 +16,7 @@ module mru_sequencer (
 
   // STALLS
   input  logic [15:0]                     retire_seq,
+  input  logic                            retire,
   input  logic                            sweep_busy,
   input  logic                            up_request_a,
   input  logic                            up_request_b,
@@ -45,12 +46,14 @@ module mru_sequencer (
   localparam logic [IW-1:0] LAST_INDEX = IW'(DEPTH - 1);
   localparam logic [15:0]   FULL_COUNT = 16'(DEPTH);
   localparam logic [15:0]   NEAR_COUNT = 16'(DEPTH - 1);
+  localparam logic [15:0]   OVER_COUNT = 16'(DEPTH + 1);
 
   logic [15:0]   head_seq_q;
   logic [IW-1:0] head_index_q;
   logic          full_q;
   logic          allocate;
   logic [15:0]   occupancy;      // HEAD - RETIRE, never above DEPTH
+  logic [1:0]    occupancy_step; // allocation and retirement in this cycle
 
   logic          stage1_valid_q;
   logic [15:0]   stage1_seq_q;
@@ -65,20 +68,22 @@ module mru_sequencer (
   logic [47:0]   stage2_hdr_q;
 
   // BACK-PRESSURE
-  // The full flag is registered and counts the line taken in the same cycle, but sees RETIRE
-  // one cycle late, so it may hold back one allocation for a cycle and never lets one through
-  // early.
+  // The full flag is registered, so it counts this cycle's allocation and retirement.
   assign line_ready = !full_q && !sweep_busy && !up_request_a && !up_request_b;
   assign allocate   = line_valid && line_ready;
   assign occupancy  = head_seq_q - retire_seq;
 
+  assign occupancy_step = {allocate, retire};
+
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
       full_q <= 1'b0;
-    end else if (allocate) begin
-      full_q <= (occupancy >= NEAR_COUNT);
     end else begin
-      full_q <= (occupancy >= FULL_COUNT);
+      case (occupancy_step)
+        2'b10:   full_q <= (occupancy >= NEAR_COUNT);
+        2'b01:   full_q <= (occupancy >= OVER_COUNT);
+        default: full_q <= (occupancy >= FULL_COUNT);
+      endcase
     end
   end
 

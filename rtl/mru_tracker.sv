@@ -10,7 +10,6 @@ module mru_tracker (
   input  logic [16:0]                     alloc_region,
 
   // RETIRE READ
-  input  logic                            retire_read,
   input  logic [mru_pkg::INDEX_WIDTH-1:0] retire_index,
   output logic [11:0]                     retire_tag,
   output logic [16:0]                     retire_region,
@@ -39,14 +38,12 @@ module mru_tracker (
     end
   end
 
-  // READ REGISTERS
-  always_ff @(posedge core_clk) begin
-    if (retire_read) begin
-      retire_tag    <= tag_q[retire_index];
-      retire_region <= region_q[retire_index];
-    end
-  end
+  // RETIRE READ
+  // The completion port register holds this read, so the retire port has no register here.
+  assign retire_tag    = tag_q[retire_index];
+  assign retire_region = region_q[retire_index];
 
+  // MARK READ REGISTERS
   always_ff @(posedge core_clk) begin
     if (mark_read_a) begin
       mark_region_a <= region_q[mark_index_a];
