@@ -1,0 +1,52 @@
+export DESIGN_NAME = sunward_mru
+export PLATFORM    = asap7
+
+FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+KIT_DIR      = $(FLOW_HOME)/platforms/asap7
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/sunward_mru.v
+export SDC_FILE            ?= $(PROJECT_DIR)/constraints/func.sdc
+
+# LIBRARIES
+# RVT first, so that taps, ties and fill are RVT; repair may pick the faster flavours.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_NAMES = fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS += $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/lef/$(m).lef)
+MACRO_LIBS              = $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY  = fakeram.*
+
+export NUM_CORES = 8
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL        = $(FLOW_DIR)/footprint.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X    = 0
+export MACRO_ROWS_HALO_Y    = 0.27
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.62
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_trial.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# ROUTING
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4

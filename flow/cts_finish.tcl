@@ -1,0 +1,118 @@
+# SRAM CLOCK PINS AHEAD
+# Each SRAM is clocked about 40 ps before the registers that feed its
+# address, which gives its 50 ps input hold and its read path to the flit
+# register room. A buffer of its own, fed from two to four levels up the
+# register tree, drives the SRAM's pin. It sits beside the tree buffer that
+# feeds it, so the upper nets take a short stub and the long wire hangs on
+# the new buffer alone.
+proc clock_arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc parent_net {net} {
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    return ""
+  }
+  [$driver findITerm A] getNet
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Each SRAM gets its buffer beside its first tap, and the buffers are
+# legalized once. Two passes then pick for each the tap two to four levels up
+# and the buffer size whose arrival comes nearest the aim; the second pass
+# sees the tree as the others' buffers load it.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set feeders {}
+  foreach cell [get_fanin -to [get_pins $name/addr_in*] -startpoints_only -only_cells] {
+    lappend feeders {*}[get_pins -of_objects $cell -filter "is_clock == 1"]
+  }
+  set tap [parent_net [parent_net [[$inst findITerm clk] getNet]]]
+  if {$tap eq ""} {
+    utl::error FLW 940 "No tree two levels above $name"
+  }
+  set location [[[$tap getFirstOutput] getInst] getLocation]
+  set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+                -location [lmap value $location {expr {double($value) / $dbu}}] \
+                -buffer_name sram_clock -net_name sram_clock]
+  lappend srams [list $name $feeders [$block findInst [get_full_name $buffer]] $tap]
+}
+detailed_placement
+
+set sizes [lmap cell {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {[ord::get_db] findMaster $cell}]
+set lead_report {}
+foreach pass {1 2} {
+  set lead_report {}
+  foreach sram $srams {
+    lassign $sram name feeders buffer first_tap
+    set aim [expr {[mean [lmap pin $feeders {clock_arrival $pin}]] - 40.0}]
+    set input [$buffer findITerm A]
+    set choices {}
+    set tap $first_tap
+    for {set levels 2} {$levels <= 4 && $tap ne ""} {incr levels} {
+      $input disconnect
+      $input connect $tap
+      foreach size $sizes {
+        $buffer swapMaster $size
+        estimate_parasitics -placement
+        lappend choices [list [expr {abs([clock_arrival [get_pins $name/clk]] - $aim)}] $tap $size $levels]
+      }
+      set tap [parent_net $tap]
+    }
+    lassign [lindex [lsort -real -index 0 $choices] 0] miss tap size levels
+    $input disconnect
+    $input connect $tap
+    $buffer swapMaster $size
+    estimate_parasitics -placement
+    lappend lead_report [list $name $feeders $levels]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# REPORT
+# Late arrival at every register and SRAM clock pin at SS, counted from the
+# clk_core pin, so a divided clock includes the divider's gate. A register
+# belongs to the slowest clock that reaches it.
+set domain [dict create]
+foreach clock {clk_core clk_div2 clk_div4} {
+  foreach register [all_registers -clock [get_clocks $clock] -cells] {
+    dict set domain [get_full_name $register] $clock
+  }
+}
+set arrivals [dict create]
+dict for {name clock} $domain {
+  set pin [get_pins -of_objects [get_cells $name] -filter "is_clock == 1"]
+  if {[llength $pin] == 1 && ![string match fakeram* [get_property [get_cells $name] ref_name]]} {
+    dict lappend arrivals $clock [clock_arrival $pin]
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/4_cts_insertion.txt w]
+puts $report "domain     sinks  min_ps  mean_ps  max_ps  skew_ps"
+dict for {clock values} $arrivals {
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  puts $report [format "%-9s %6d %7.1f %8.1f %7.1f %8.1f" $clock [llength $values] \
+                  $low [mean $values] $high [expr {$high - $low}]]
+}
+puts $report "\nsram                                            clock_ps  feeders_ps  lead_ps  levels_up"
+foreach entry $lead_report {
+  lassign $entry name feeders levels
+  set clock [clock_arrival [get_pins $name/clk]]
+  set registers [mean [lmap pin $feeders {clock_arrival $pin}]]
+  puts $report [format "%-47s %8.1f %10.1f %8.1f %10d" [string map {\\ ""} $name] $clock $registers \
+                  [expr {$registers - $clock}] $levels]
+}
+close $report

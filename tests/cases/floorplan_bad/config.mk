@@ -1,0 +1,3 @@
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M9
+export MIN_CLK_ROUTING_LAYER = M4
