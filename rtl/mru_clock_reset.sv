@@ -11,8 +11,12 @@ module mru_clock_reset (
   output logic div2_clk,
   output logic div4_clk,
   output logic rst_core,
+  output logic rst_core_next,        // core reset in force next core cycle
+  output logic rst_core_early,       // core reset in force within two core cycles
   output logic rst_div2,
+  output logic rst_div2_next,        // div2 reset in force next div2 cycle
   output logic rst_div4,
+  output logic rst_div4_next,        // div4 reset in force next div4 cycle
   output logic div2_edge_next,       // this core cycle ends on a div2 rise
   output logic div4_edge_next        // this core cycle ends on a div4 rise
 );
@@ -22,6 +26,7 @@ module mru_clock_reset (
   logic       phase_last;
   logic       div2_gated;
   logic       div4_gated;
+  logic [1:0] rst_core_ahead;
 
   // PHASE COUNTER
   // Runs on the raw clk_core and is cleared only by the sync pulse, so no
@@ -83,25 +88,36 @@ module mru_clock_reset (
   );
 
   // RESET SYNCHRONIZERS
-  mru_reset_sync u_sync_core (
-    .clk     (core_clk),
-    .reset_n (rst_core_n),
-    .scan_en (scan_en),
-    .reset   (rst_core)
+  // The core reset gives two cycles of warning, so that a div2 or div4 port
+  // register can close its port in the same cycle as the core logic enters
+  // reset.
+  mru_reset_sync #(
+    .LEAD (2)
+  ) u_sync_core (
+    .clk         (core_clk),
+    .reset_n     (rst_core_n),
+    .scan_en     (scan_en),
+    .reset       (rst_core),
+    .reset_ahead (rst_core_ahead)
   );
 
   mru_reset_sync u_sync_div2 (
-    .clk     (div2_clk),
-    .reset_n (rst_div2_n),
-    .scan_en (scan_en),
-    .reset   (rst_div2)
+    .clk         (div2_clk),
+    .reset_n     (rst_div2_n),
+    .scan_en     (scan_en),
+    .reset       (rst_div2),
+    .reset_ahead (rst_div2_next)
   );
 
   mru_reset_sync u_sync_div4 (
-    .clk     (div4_clk),
-    .reset_n (rst_div4_n),
-    .scan_en (scan_en),
-    .reset   (rst_div4)
+    .clk         (div4_clk),
+    .reset_n     (rst_div4_n),
+    .scan_en     (scan_en),
+    .reset       (rst_div4),
+    .reset_ahead (rst_div4_next)
   );
+
+  assign rst_core_next  = rst_core_ahead[0];
+  assign rst_core_early = rst_core_ahead[1];
 
 endmodule

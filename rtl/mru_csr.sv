@@ -6,7 +6,9 @@ module mru_csr
   input  logic        core_clk,
   input  logic        div2_clk,
   input  logic        rst_core,
+  input  logic        rst_core_early,   // core reset within two core cycles
   input  logic        rst_div2,
+  input  logic        rst_div2_next,    // div2 reset in the next div2 cycle
   input  logic        div2_edge_next,
 
   // AXI4-LITE
@@ -58,6 +60,7 @@ module mru_csr
   // Word index of the last mapped register
   localparam logic [5:0] LAST_INDEX = REG_STREAMED[7:2];
 
+  logic        port_closed;     // a reset is in force in the coming div2 cycle
   logic        aw_ready;
   logic        w_ready;
   logic        aw_held;
@@ -99,16 +102,19 @@ module mru_csr
   logic [8:0]  occupancy;
 
   // PORT
-  // The div2 reset also masks the port directly, because the port registers
-  // see it only at the next div2 edge. The core reset is a core register and
-  // cannot reach a div2 output within the port budget, so the readies take it
-  // at the first div2 edge after it asserts.
-  assign axi_awready = aw_ready & ~rst_div2;
-  assign axi_wready  = w_ready & ~rst_div2;
-  assign axi_bvalid  = b_valid & ~rst_div2;
+  // Readies and response valids leave straight from their registers, which
+  // take the early reset views. Each is then low from the first div2 cycle
+  // of a reset and high again in the first cycle after it. The core reset
+  // closes the readies through its two-cycle view, because a core register
+  // cannot drive a div2 output within the port budget.
+  assign port_closed = rst_div2_next | rst_core_early;
+
+  assign axi_awready = aw_ready;
+  assign axi_wready  = w_ready;
+  assign axi_bvalid  = b_valid;
   assign axi_bresp   = b_resp;
-  assign axi_arready = ar_ready & ~rst_div2;
-  assign axi_rvalid  = r_valid & ~rst_div2;
+  assign axi_arready = ar_ready;
+  assign axi_rvalid  = r_valid;
   assign axi_rdata   = r_data;
   assign axi_rresp   = r_resp;
 
@@ -124,26 +130,35 @@ module mru_csr
   assign w_held_next  = (w_held | w_fire) & ~write_done;
   assign b_valid_next = write_done | (b_valid & ~axi_bready);
 
+  // A write taken on the edge that starts a div2 reset still takes effect,
+  // but its response is lost with b_valid.
   always_ff @(posedge div2_clk) begin
     if (rst_div2) begin
-      aw_ready <= 1'b0;
-      w_ready  <= 1'b0;
       aw_held  <= 1'b0;
       w_held   <= 1'b0;
       write_go <= 1'b0;
-      b_valid  <= 1'b0;
       b_resp   <= RESP_OKAY;
     end else begin
-      aw_ready <= ~rst_core & ~aw_held_next & ~b_valid_next;
-      w_ready  <= ~rst_core & ~w_held_next & ~b_valid_next;
       aw_held  <= aw_held_next;
       w_held   <= w_held_next;
       write_go <= write_done;
-      b_valid  <= b_valid_next;
       if (write_done) begin
         b_resp <= (write_target <= LAST_INDEX) ? RESP_OKAY : RESP_SLVERR;
       end
     end
+  end
+
+  always_ff @(posedge div2_clk) begin
+    if (rst_div2_next) begin
+      b_valid <= 1'b0;
+    end else begin
+      b_valid <= b_valid_next;
+    end
+  end
+
+  always_ff @(posedge div2_clk) begin
+    aw_ready <= ~port_closed & ~aw_held_next & ~b_valid_next;
+    w_ready  <= ~port_closed & ~w_held_next & ~b_valid_next;
   end
 
   always_ff @(posedge div2_clk) begin
@@ -164,20 +179,28 @@ module mru_csr
 
   always_ff @(posedge div2_clk) begin
     if (rst_div2) begin
-      ar_ready     <= 1'b0;
       read_pending <= 1'b0;
-      r_valid      <= 1'b0;
       r_data       <= '0;
       r_resp       <= RESP_OKAY;
     end else begin
-      ar_ready     <= ~rst_core & ~ar_fire & ~r_valid_next;
       read_pending <= ar_fire;
-      r_valid      <= r_valid_next;
       if (read_pending) begin
         r_data <= read_value;
         r_resp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
       end
     end
+  end
+
+  always_ff @(posedge div2_clk) begin
+    if (rst_div2_next) begin
+      r_valid <= 1'b0;
+    end else begin
+      r_valid <= r_valid_next;
+    end
+  end
+
+  always_ff @(posedge div2_clk) begin
+    ar_ready <= ~port_closed & ~ar_fire & ~r_valid_next;
   end
 
   always_ff @(posedge div2_clk) begin

@@ -4,7 +4,9 @@ module mru_egress (
   input  logic          core_clk,
   input  logic          div2_clk,
   input  logic          rst_core,
+  input  logic          rst_core_early,  // core reset within two core cycles
   input  logic          rst_div2,
+  input  logic          rst_div2_next,   // div2 reset in the next div2 cycle
   input  logic          div2_edge_next,
 
   // DISTRIBUTION
@@ -107,6 +109,7 @@ module mru_egress (
   logic [639:0] sram_rdata;
 
   // DIV2 DOMAIN
+  logic         port_closed;      // a reset is in force in the coming div2 cycle
   logic         flit_load;
   logic         landed_q;
   logic         ack_port_valid_q;
@@ -371,17 +374,21 @@ module mru_egress (
   end
 
   // FLIT REGISTER
-  // Valid falls at the first div2 edge that sees the path down or the core in reset, whether or
-  // not the flit was taken, because a lost adapter may never raise ready again.
-  assign flit_load = read_pending_q && (!flit_valid || flit_ready);
+  // Valid falls at the first div2 edge that sees the path down, whether or not the flit was
+  // taken, because a lost adapter may never raise ready again. The early reset views clear it
+  // on the edge that starts a div2 or core reset, and a line read for that edge does not land,
+  // so it is read again after the reset. The data register ignores them, because its content
+  // matters only while valid is high.
+  assign port_closed = rst_div2_next || rst_core_early;
+  assign flit_load   = read_pending_q && (!flit_valid || flit_ready);
 
   always_ff @(posedge div2_clk) begin
     if (rst_div2) begin
       flit_valid <= 1'b0;
       landed_q   <= 1'b0;
     end else begin
-      landed_q <= flit_load;
-      if (rst_core || !path_live) begin
+      landed_q <= flit_load && !port_closed;
+      if (port_closed || !path_live) begin
         flit_valid <= 1'b0;
       end else if (flit_load) begin
         flit_valid <= 1'b1;

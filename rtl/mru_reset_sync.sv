@@ -1,9 +1,12 @@
 // Reset synchronizer giving a functional reset synchronous to its domain.
-module mru_reset_sync (
-  input  logic clk,
-  input  logic reset_n,      // asynchronous reset pin, active low
-  input  logic scan_en,
-  output logic reset
+module mru_reset_sync #(
+  parameter int LEAD = 1             // cycles of warning on reset_ahead, 1 or 2
+) (
+  input  logic            clk,
+  input  logic            reset_n,   // asynchronous reset pin, active low
+  input  logic            scan_en,
+  output logic            reset,
+  output logic [LEAD-1:0] reset_ahead  // bit n: reset in force within the next n+1 cycles
 );
 
   logic release_n;
@@ -37,5 +40,18 @@ module mru_reset_sync (
   end
 
   assign reset = reset_pipe[1] & ~scan_en;
+
+  // EARLY VIEWS
+  // The two-cycle view includes the synchronizer output, which asserts with
+  // the pin and not on a clock edge. A register of another domain that
+  // samples it can see the assertion one edge before or after the first
+  // plain flop does, so a transfer at that edge may fall on either side of
+  // the reset.
+  if (LEAD == 2) begin : g_two
+    assign reset_ahead[0] = reset_pipe[0] & ~scan_en;
+    assign reset_ahead[1] = (reset_pipe[0] | sync_reset) & ~scan_en;
+  end else begin : g_one
+    assign reset_ahead[0] = reset_pipe[0] & ~scan_en;
+  end
 
 endmodule

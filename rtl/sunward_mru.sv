@@ -80,8 +80,12 @@ module sunward_mru (
   logic                            div2_clk;
   logic                            div4_clk;
   logic                            rst_core;
+  logic                            rst_core_next;
+  logic                            rst_core_early;
   logic                            rst_div2;
+  logic                            rst_div2_next;
   logic                            rst_div4;
+  logic                            rst_div4_next;
   logic                            div2_edge_next;
   logic                            div4_edge_next;
 
@@ -108,7 +112,7 @@ module sunward_mru (
   logic                            pipe_empty;
 
   // TRACKER READS
-  logic                            retire_read;
+  logic                            retire;
   logic [mru_pkg::INDEX_WIDTH-1:0] retire_index;
   logic [11:0]                     retire_tag;
   logic [16:0]                     retire_region;
@@ -192,8 +196,12 @@ module sunward_mru (
     .div2_clk       (div2_clk),
     .div4_clk       (div4_clk),
     .rst_core       (rst_core),
+    .rst_core_next  (rst_core_next),
+    .rst_core_early (rst_core_early),
     .rst_div2       (rst_div2),
+    .rst_div2_next  (rst_div2_next),
     .rst_div4       (rst_div4),
+    .rst_div4_next  (rst_div4_next),
     .div2_edge_next (div2_edge_next),
     .div4_edge_next (div4_edge_next)
   );
@@ -227,6 +235,7 @@ module sunward_mru (
     .line_hdr     (line_hdr),
     .window_base  (window_base),
     .retire_seq   (retire_seq),
+    .retire       (retire),
     .sweep_busy   (sweep_busy),
     .up_request_a (up_request_a),
     .up_request_b (up_request_b),
@@ -251,7 +260,6 @@ module sunward_mru (
     .alloc_index   (alloc_index),
     .alloc_tag     (alloc_tag),
     .alloc_region  (alloc_region),
-    .retire_read   (retire_read),
     .retire_index  (retire_index),
     .retire_tag    (retire_tag),
     .retire_region (retire_region),
@@ -277,7 +285,7 @@ module sunward_mru (
     .merge_ack_seq_b      (merge_ack_seq_b),
     .mark_seq_a           (mark_seq_a),
     .mark_seq_b           (mark_seq_b),
-    .retire_read          (retire_read),
+    .retire               (retire),
     .retire_index         (retire_index),
     .retire_tag           (retire_tag),
     .retire_region        (retire_region),
@@ -294,7 +302,11 @@ module sunward_mru (
     .core_clk       (core_clk),
     .div4_clk       (div4_clk),
     .rst_core       (rst_core),
+    .rst_core_next  (rst_core_next),
+    .rst_core_early (rst_core_early),
+    .rst_div2       (rst_div2),
     .rst_div4       (rst_div4),
+    .rst_div4_next  (rst_div4_next),
     .div4_edge_next (div4_edge_next),
     .sb_valid       (pa_sb_valid),
     .sb_ready       (pa_sb_ready),
@@ -308,7 +320,9 @@ module sunward_mru (
     .core_clk        (core_clk),
     .div2_clk        (div2_clk),
     .rst_core        (rst_core),
+    .rst_core_early  (rst_core_early),
     .rst_div2        (rst_div2),
+    .rst_div2_next   (rst_div2_next),
     .div2_edge_next  (div2_edge_next),
     .dist_valid      (dist_valid),
     .dist_seq        (dist_seq),
@@ -339,7 +353,11 @@ module sunward_mru (
     .core_clk       (core_clk),
     .div4_clk       (div4_clk),
     .rst_core       (rst_core),
+    .rst_core_next  (rst_core_next),
+    .rst_core_early (rst_core_early),
+    .rst_div2       (rst_div2),
     .rst_div4       (rst_div4),
+    .rst_div4_next  (rst_div4_next),
     .div4_edge_next (div4_edge_next),
     .sb_valid       (pb_sb_valid),
     .sb_ready       (pb_sb_ready),
@@ -353,7 +371,9 @@ module sunward_mru (
     .core_clk        (core_clk),
     .div2_clk        (div2_clk),
     .rst_core        (rst_core),
+    .rst_core_early  (rst_core_early),
     .rst_div2        (rst_div2),
+    .rst_div2_next   (rst_div2_next),
     .div2_edge_next  (div2_edge_next),
     .dist_valid      (dist_valid),
     .dist_seq        (dist_seq),
@@ -391,7 +411,6 @@ module sunward_mru (
     .ack_seq_b          (merge_ack_seq_b),
     .head_seq           (head_seq),
     .head_index         (head_index),
-    .retire_seq         (retire_seq),
     .mark_read_a        (mark_read_a),
     .mark_index_a       (mark_index_a),
     .mark_region_a      (mark_region_a),
@@ -449,7 +468,9 @@ module sunward_mru (
     .core_clk          (core_clk),
     .div2_clk          (div2_clk),
     .rst_core          (rst_core),
+    .rst_core_early    (rst_core_early),
     .rst_div2          (rst_div2),
+    .rst_div2_next     (rst_div2_next),
     .div2_edge_next    (div2_edge_next),
     .axi_awvalid       (axi_awvalid),
     .axi_awready       (axi_awready),
