@@ -1,0 +1,14 @@
+Runs
+====
+
+Every run of the flow that decided something has a record beside this file, failed runs
+too. The table lists them in order, with the last stage each one reached. Slacks are setup
+and hold at the SS corner in ps, and area counts standard cells and macros by their
+Liberty area. Figures marked (est) come from the synthesis estimate of the layout, before
+placement.
+
+==========  ==============  ==========  =========  =========  ========  =====  ===========
+Run         Stage reached   WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
+==========  ==============  ==========  =========  =========  ========  =====  ===========
+synth-01    synthesis       +5 (est)    0 (est)    not timed  --        --     27,361
+==========  ==============  ==========  =========  =========  ========  =====  ===========
