@@ -30,3 +30,7 @@ eqcheck:
 	sed -e "s|@LIBRARIES@|$$libs|" -e "s|@GOLDEN_X@|$$golden_x|" $(EQ_ROOT)/tools/eqcheck.yaml.in > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
 	  echo "eqcheck: exit $$status (0 is a proof)"; exit $$status
+
+.PHONY: equivalence
+
+equivalence: eqcheck

@@ -1,0 +1,5 @@
+# TOOL INCLUDES
+include tools/synth.mk
+include tools/eqcheck.mk
+include tools/pnr.mk
+include tools/four_state.mk
