@@ -1,0 +1,166 @@
+=========================
+Sunward-MRU design review
+=========================
+
+The plan was reviewed against the requirements before design work. Concrete
+cases were worked through it step by step, its budgets were recomputed, and
+only faults that could be shown with a failing case were kept. The
+specification carries each fix. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - ``clk_div2`` taken from a counter flop rises one simulation step after
+       ``clk_core``, so the flit register samples ``rd_out`` after the write on
+       the same edge has replaced it. At scan exit a divided root can rise with
+       no ``clk_core`` edge.
+     - high
+     - The counter enables two clock gates on ``clk_core``, so the divided
+       clocks are ``clk_core`` pulses (edges 1 2 5 and 1 2 9). A core register
+       holding ``rd_out`` is the fallback.
+     - ``+test=workload`` checking every flit on RTL and netlists, and the
+       divider-phase simulation at the sync pulse and at scan exit
+   * - DR-2
+     - Path A retrains while B acknowledges everything, and the ring fills.
+       A is then lost, 256 entries are freed at once, and new lines reuse them
+       before the marker has reached them, so a region is never marked.
+     - high
+     - A lost path's mark pointer bounds the free rule. Marks that repeat the
+       bank's last region skip the read-modify-write.
+     - ``+test=loss_regions`` (retrain, then loss, backlog over two regions),
+       and the pipeline model
+   * - DR-3
+     - Path B is lost while region 5 is being copied. B's missed writes find
+       bit 5 already set, and the copy's completion clears it, so they are
+       never resynced.
+     - high
+     - The walker keeps a table of eight streamed regions with a re-mark
+       flag, clears only unflagged regions and runs only while both paths are
+       live. Each word's read-modify-write is atomic.
+     - ``+test=resync``, and the message model
+   * - DR-4
+     - A core reset with 40 regions marked zeroes the log. After the reset,
+       acknowledges for the old numbering complete entries never issued, or,
+       if rejected, leave a remote that discards the new numbering.
+     - high
+     - The log is swept to all ones and cleared by a register at bring-up.
+       Both paths start down and ignore acknowledges until a path-up message,
+       sent after the remote restarts at 0.
+     - ``+test=resets`` (core reset in mid-traffic, stale acknowledges, access
+       in the first cycle after), ``+test=path_up``
+   * - DR-5
+     - The 72.4 um keep-out leaves 65.8 um of height between it and each
+       edge. Two rows of two
+       log banks need 84 um, and a row of four needs 80.9 um of width.
+     - high
+     - Each row of four is centred on the keep-out and reaches 4 um past its
+       sides. The path fields start 14 um east of it, sharing that channel,
+       which leaves a 24 um east strip.
+     - the floorplan check in CI
+   * - DR-6
+     - The last flit leaves in time only while ``ready`` is high. An adapter
+       that stops accepting as its link drops holds ``valid`` past 12 cycles.
+     - medium
+     - On a path loss flit ``valid`` falls at the next div2 edge whether or not
+       the flit was taken.
+     - ``+test=path_loss``, measuring ``path_down_to_last_flit_cycles`` with
+       ``ready`` low
+   * - DR-7
+     - With a depth of 192, sequence 65,535 maps to index 63 and sequence 0 to
+       index 0, which still holds a line 64 lines old, every 123 us.
+     - medium
+     - Ring indices are counters modulo the depth of their own. The replay
+       banks use G mod 256.
+     - ``+test=wrap``
+   * - DR-8
+     - Each half needs an 84 um column and a 17 um flit band, 101 um against
+       H/2 = 102 um, and 6% less cell area loses the stack.
+     - medium
+     - The flit bands are 12 um, and the height is at least 196 um (about
+       6,300 um2 of cells). Below that area, path B's field moves one column
+       pitch east of path A's.
+     - the floorplan check in CI
+   * - DR-9
+     - The timer counts a divided clock from its source, about 130 ps after
+       the pin with a flop divider. ``pa_flit_data`` needs data 883 ps after
+       the pin edge, and the plan allowed 1,013 ps. The SDC would have added
+       the delay only where it eased the check.
+     - medium
+     - Budgets count from the ``clk_core`` pin. The SDC adds the measured
+       source delay to divided output maxima and subtracts it from divided
+       input minima at each corner, and never loosens a budget. Hold padding
+       is about 440 ps.
+     - the sign-off timing checks (sdc, slack), and the per-crossing report
+   * - DR-10
+     - Sinks in the west corners are 387 um from the east root. An RVT BUFx12
+       tree on M5 reaches 415 to 495 ps of insertion at SS against 350.
+     - medium
+     - The trunk runs on M7 with pre-placed LVT or SLVT buffers to a central
+       spine, and a trial tree is built before the RTL freeze.
+     - the trial clock tree report
+   * - DR-11
+     - Counted pin to pin, an entry lives 11 + 511 + 5 = 527 cycles, so 256
+       entries give 97.2% of the rate, and a 96% limit hid the shortfall.
+     - medium
+     - The round trip counts from allocation to retirement (511 cycles). The
+       remote model subtracts the internal latencies, and the limit is 99%
+       scaled by depth/256.
+     - ``+test=workload`` (``line_rate_pct`` and its goal),
+       ``+test=short_rtt``
+
+One minor correction came with it. The macros have 1,992 inputs, not 2,800.
+
+A second review of the plan, once the formats and path states were fixed, gave
+five more cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 36 20
+
+   * - case
+     - failing case
+     - fix
+     - covered by
+   * - R1, write during copy
+     - A write to region r is mirrored while r is being copied and reaches the
+       replica before the copy writes the same line with older data. The done
+       then clears bit r.
+     - A retire or a mark in r while r is in the table flags the entry. The
+       done records HEAD, and the entry is released once every line allocated
+       before it has retired. Only an unflagged region is cleared.
+     - ``+test=resync``, and the message model
+   * - R2, path rejoin numbering
+     - A path that comes back would send global numbers, which the restarted
+       remote discards, so the path never makes progress.
+     - Each path sends S = G - BASE_p, with BASE_p set to HEAD when it goes
+       live and S stored with the line. Acknowledges are converted back.
+     - ``+test=path_up``
+   * - R3, late ack after retrain
+     - An acknowledge sent before a retrain arrives after the issue pointer was
+       rewound. ACK_p passes ISSUE_p, and the reissue reads lines whose slots
+       may already hold newer lines.
+     - ISSUE_p takes ACK_p in the same cycle, and a read in flight below the
+       new ACK_p is cancelled.
+     - ``+test=retrain``
+   * - R4, path-down lost in a div4 reset
+     - A PATH_DOWN accepted at a div4 edge is cleared by a div4 reset before
+       the core takes it. The path stays live in the core, and its lines are
+       never marked.
+     - Sideband ``ready`` is low in a div4 or core reset. The core takes a
+       message one core cycle after the div4 edge, before the synchronized
+       reset can act.
+     - ``+test=resets``
+   * - R5, asynchronous reset assertion
+     - The synchronizer's output falls at any time, so the synchronous resets
+       behind it see an untimed edge, and flops of one domain can enter reset
+       a cycle apart.
+     - Two more flops of the domain follow the synchronizer, so assertion is
+       synchronous and every flop enters and leaves reset on the same edge.
+     - ``+test=resets``

@@ -1,0 +1,869 @@
+=========================
+Sunward-MRU specification
+=========================
+
+Sunward-MRU mirrors every write of one chiplet memory port onto two
+independent die-to-die paths. Lines arrive from the mesh on the west edge, are
+numbered by a sequencer and are copied into a replay store at each path. Path A
+leaves on the south edge and path B on the north edge. A completion merge
+returns each write to the mesh once every live path has acknowledged it. When a
+path is lost, its outstanding lines are recorded in a dirty-region log, and a
+resync walker later hands those regions to the chip's copy engine.
+
+The block is one flat level, ``sunward_mru``, in ASAP7. It is signed off at the
+SS corner (0.63 V, 100 C) with a 939.8 ps core clock, which is 1.064 GHz rounded
+down to 0.1 ps. Ports, formats and registers are given in Sunward-MRU ports and
+registers, and the design review in Sunward-MRU design review.
+
+
+Function and data flow
+======================
+
+- The ingress takes 256-bit beats from the mesh and pairs two beats into one
+  64-byte line.
+- The sequencer gives the line a 16-bit global sequence number G, writes its
+  write tag and region number into the tracker, and passes it through two
+  registered distribution stages to both egress units.
+- Each egress writes the line into its replay store and reads it into a 640-bit
+  flit register on ``clk_div2``. The line stays in the store until that path's
+  cumulative acknowledge covers it, and a retrain reissues from the acknowledge
+  pointer.
+- The completion merge retires lines in sequence order and returns each write
+  tag on ``mesh_cpl``.
+- The sideband receivers turn 32-bit path-state messages into path events.
+- When a path is lost, its mark walker marks the region of each outstanding line
+  in the dirty log. While both paths are live, the resync walker streams dirty
+  regions on ``mesh_rgn`` and clears each one when its copy completes.
+- Configuration and status registers are reached over AXI4-Lite on
+  ``clk_div2``.
+
+One line is one flit, and the block sustains one line every two core cycles to
+both paths.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup uncertainty
+     - domain
+   * - ``clk_core``
+     - pin ``clk_core``
+     - 939.8 ps
+     - 28.2 ps
+     - ingress, sequencer, tracker, completion, replay stores, dirty log,
+       resync, registers
+   * - ``clk_div2``
+     - divider, 2:1
+     - 1,879.6 ps
+     - 56.4 ps
+     - flit and acknowledge ports, AXI4-Lite port
+   * - ``clk_div4``
+     - divider, 4:1
+     - 3,759.2 ps
+     - 112.8 ps
+     - sideband receivers
+   * - ``scan_clk``
+     - pin ``scan_clk``
+     - 10 ns
+     - 300 ps
+     - all scan flops in shift mode
+
+Hold uncertainty is 8 ps on all clocks. There are two modes and no virtual
+clocks. In ``func`` the input ``scan_en`` is 0. In ``shift`` it is 1, the three
+domain roots select ``scan_clk`` and the scan flops shift.
+
+The divider sits beside the ``clk_core`` pin on the east edge. A 2-bit phase
+counter (PHASE) runs on the raw ``clk_core``. It is in no scan chain and no
+domain reset touches it. The input ``clk_div_sync`` is registered once on
+``clk_core``, and while that register holds 1 the next edge sets PHASE to 0.
+Otherwise PHASE increments on each edge.
+
+Two clock gates (``mru_clock_gate``, an ICG whose latch is transparent while
+``clk_core`` is low) pass single ``clk_core`` pulses. The div2 gate passes the
+edge that ends a cycle with PHASE[0] = 1, and the div4 gate passes the edge that
+ends a cycle with PHASE = 3. The divided clocks are therefore ``clk_core``
+pulses, high only while ``clk_core`` is high. They are generated clocks on the
+gate outputs with edges 1 2 5 and 1 2 9, and they rise in the same simulation
+step as ``clk_core`` (DR-1).
+
+If the last edge that samples ``clk_div_sync`` high is edge s, PHASE is 0 after
+edge s+1, ``clk_div2`` first rises at edge s+3, and both divided clocks rise
+together at edge s+5 and every fourth edge after it. The neighbours' dividers
+take the same pulse and rise on the same edges.
+
+Each domain root is a clock mux (``mru_clock_mux``, an AO22 with an inverter on
+the select, because the kit has no mux cell) selected by ``scan_en``. The tester
+holds ``clk_core`` and ``scan_clk`` low while ``scan_en`` changes, and no root
+then sees a false edge. Because PHASE keeps counting on ``clk_core`` through
+shift, the divided clocks still rise on the neighbours' edges after shift exit.
+
+Each crossing between the core and a divided domain is timed at one core
+period, as the generated clocks give it, with no multicycle path. This holds in
+particular for the SRAM read into the flit register and for the path-state
+capture from the sideband.
+
+
+Units and pipeline
+==================
+
+One module is one file, with the instance names below. ``TRACKER_DEPTH`` in
+``mru_pkg`` sets the tracker and ring size (128 to 256 entries).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instance
+     - clock
+     - job
+   * - ``mru_clock_reset``
+     - ``u_clock_reset``
+     - ``clk_core``, ``scan_clk``
+     - divider, sync pulse, root muxes, reset synchronizers
+   * - ``mru_ingress``
+     - ``u_ingress``
+     - core
+     - mesh write port, skid buffer, beat pairing
+   * - ``mru_sequencer``
+     - ``u_sequencer``
+     - core
+     - sequence numbers, allocation, back-pressure, distribution to both paths
+   * - ``mru_tracker``
+     - ``u_tracker``
+     - core
+     - write tag and region of each of ``TRACKER_DEPTH`` entries
+   * - ``mru_completion``
+     - ``u_completion``
+     - core
+     - merge of the paths' pointers, ``mesh_cpl`` stream
+   * - ``mru_egress``
+     - ``u_egress_a``, ``u_egress_b``
+     - core, div2
+     - path state, replay store, slots, issue pointer, flit register,
+       acknowledge capture
+   * - ``mru_sideband_rx``
+     - ``u_sideband_a``, ``u_sideband_b``
+     - div4, core
+     - sideband port, capture of messages into the core
+   * - ``mru_dirty_log``
+     - ``u_dirty_log``
+     - core
+     - eight log banks, marks, clears, sweeps, both mark walkers
+   * - ``mru_resync``
+     - ``u_resync``
+     - core
+     - log scan, region table, ``mesh_rgn`` streams
+   * - ``mru_csr``
+     - ``u_csr``
+     - div2 port, core registers
+     - AXI4-Lite slave and registers
+
+The kit's cells sit behind wrappers: ``mru_sram_256x128``,
+``mru_sram_256x64``, ``mru_clock_gate`` (test enable on ``scan_en``),
+``mru_clock_mux`` and ``mru_reset_sync``.
+
+Pointers
+--------
+
+All pointers are 16-bit global sequence numbers and wrap at 65,536.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pointer
+     - held in
+     - value
+   * - HEAD
+     - sequencer
+     - G of the next line to be allocated
+   * - RETIRE
+     - completion
+     - G of the next line to be retired
+   * - ACK_p
+     - egress p
+     - next G that path p has not acknowledged
+   * - ISSUE_p
+     - egress p
+     - next G to be read for path p
+   * - WRITTEN_p
+     - egress p
+     - one past the last G written into path p's banks
+   * - SENT_p
+     - egress p
+     - one past the highest G loaded into p's flit register since p went live
+   * - BASE_p
+     - egress p
+     - the G that path p sends as number 0
+   * - MARK_p
+     - dirty log
+     - next G whose region path p's mark walker marks
+
+Occupancy HEAD - RETIRE never exceeds ``TRACKER_DEPTH``. For a live path,
+RETIRE ≤ ACK_p ≤ ISSUE_p ≤ WRITTEN_p ≤ HEAD and ACK_p ≤ SENT_p ≤ WRITTEN_p. For a
+path that is not live, RETIRE ≤ MARK_p ≤ HEAD. These orders are taken modulo
+2^16, which is sound because all pointers lie within ``TRACKER_DEPTH`` of RETIRE.
+
+Ring indices
+------------
+
+The tracker is a ring of ``TRACKER_DEPTH`` entries, addressed by ring indices
+(8 bits). HEAD and RETIRE each carry a ring index that is a counter modulo
+``TRACKER_DEPTH`` of its own, not bits of G, because 65,536 is not a multiple
+of all allowed depths (DR-7). Any other pointer's index is RETIRE's index plus
+its distance from RETIRE, modulo ``TRACKER_DEPTH``. The replay and header banks
+are addressed by G mod 256, which is safe because 65,536 is a multiple of 256.
+
+Per-path sequence numbers
+-------------------------
+
+Each path numbers its flits from 0 when it goes live, because the link
+layer restarts the remote's sequence at 0 before it sends a path-up message
+(R2). Path p sends S = G - BASE_p (mod 2^16). S is computed when the line is
+written and is stored in that path's header bank, and a reissued flit carries
+the same number. Acknowledges arrive in per-path numbers and are converted back as
+G_ack = BASE_p + ``ack_seq``.
+
+Latency
+-------
+
+Edges are ``clk_core`` edges, counted from the one that accepts beat 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+   * - 0
+     - beat 0 into the input register
+   * - 1
+     - beat 1 into the input register
+   * - 2
+     - line assembled, G, ring index and region assigned, tracker written
+   * - 3, 4
+     - two distribution stages, from the west strip to the macro fields
+   * - 5
+     - write of all six banks of each path (or edge 6, one slot later)
+   * - 6
+     - read of all six banks
+   * - 7
+     - flit register loads the line at a div2 edge, flit at the pins
+
+Slot schedule
+-------------
+
+Writes and reads of the replay and header banks alternate, locked to the div2
+phase. Each bank sees one write and one read per line at the full rate. The
+kit's SRAM output holds a read for one cycle only. A bank therefore reads at the
+edge that opens a read slot, and the flit register captures ``rd_out`` at the
+div2 edge that closes it. The core phase signals ``div2_edge_next`` (PHASE[0])
+and ``div4_edge_next`` (PHASE = 3) mark the cycles that end on a divided edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PHASE in the cycle
+     - ``div2_edge_next``
+     - ``div4_edge_next``
+     - slot
+     - edge that closes the cycle
+   * - 0
+     - 0
+     - 0
+     - write slot, banks written at its opening edge
+     - core
+   * - 1
+     - 1
+     - 0
+     - read slot, banks read at its opening edge
+     - core, div2
+   * - 2
+     - 0
+     - 0
+     - write slot
+     - core
+   * - 3
+     - 1
+     - 1
+     - read slot
+     - core, div2, div4
+
+In a write slot all six banks of a path take the line at G mod 256 (four replay
+banks of 128 data bits, two header banks of 64 bits with header, byte enables
+and S), and WRITTEN_p becomes G + 1. A read slot reads all six banks at
+ISSUE_p mod 256 when p is LIVE, no div2 reset is in force and ISSUE_p ≠
+WRITTEN_p. The read lands when, at the closing div2 edge, the flit register is
+empty or its flit is taken on that edge, and the line has not been cancelled
+(R3). ISSUE_p then advances by one, and SENT_p with it when the line is new. A
+read that does not
+land is repeated later, because the line is still in the replay store.
+
+Should simulation show a race at the SRAM output, the fallback is a core
+register that holds ``rd_out`` until the div2 edge. It costs up to two cycles of
+latency, which the specification's 11 still covers.
+
+
+Protocol
+========
+
+Path states
+-----------
+
+Each path has one of four states, held in the core logic of its egress. LIVE and
+RETRAIN count as live for the completion merge and for the resync walker. A
+core reset puts both paths in DOWN. Events are the sideband messages (see
+Sunward-MRU ports and registers, section Sideband) and the UP_WAIT condition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - event
+     - action
+     - next state
+   * - DOWN
+     - PATH_UP
+     - request an allocation stall (``up_request_p``)
+     - UP_WAIT
+   * - UP_WAIT
+     - stall in force, distribution stages empty and MARK_p = HEAD
+     - ACK_p, ISSUE_p, SENT_p and BASE_p take HEAD
+     - LIVE
+   * - UP_WAIT
+     - PATH_DOWN
+     - remove the stall request
+     - DOWN
+   * - LIVE
+     - RETRAIN_START
+     - ISSUE_p takes ACK_p, reads stop
+     - RETRAIN
+   * - RETRAIN
+     - RETRAIN_START
+     - ISSUE_p takes ACK_p again
+     - RETRAIN
+   * - RETRAIN
+     - RETRAIN_DONE
+     - reads resume from ISSUE_p
+     - LIVE
+   * - LIVE, RETRAIN
+     - PATH_DOWN
+     - flit valid falls at the next div2 edge, acknowledges are ignored,
+       MARK_p takes ACK_p
+     - DOWN
+   * - any other pair
+     -
+     - none
+     - unchanged
+
+A path that goes live therefore starts at the head of the ring. Lines below
+HEAD are not sent on it, because its mark walker has already marked their
+regions, and the resync walker copies them.
+
+Acknowledges
+------------
+
+An acknowledge carries the per-path number of the newest line that the remote
+received in order. It is cumulative and inclusive. It is taken only while the
+path is LIVE or RETRAIN, and only if it moves ACK_p forward within what was
+sent::
+
+    0 < (G_ack + 1 - ACK_p) mod 2^16 <= (SENT_p - ACK_p) mod 2^16
+
+ACK_p then becomes G_ack + 1. An acknowledge that fails the rule in LIVE or
+RETRAIN is ignored and sets the path's ACK_RANGE error bit. In DOWN and UP_WAIT
+acknowledges are ignored and set no error bit, because stale acknowledges from
+before a reset or a loss are expected there. Because SENT_p counts from the
+moment the path went live, no acknowledge from before that moment can move the
+new ring (DR-4).
+
+Retrain
+-------
+
+A retrain is go-back-N, because the remote accepts only its next expected
+number and discards any other. RETRAIN_START sets ISSUE_p to ACK_p and stops reads.
+A flit already in the flit register stays there until it is taken, because the
+valid/ready rule holds, and the remote discards it. RETRAIN_DONE resumes reads
+from ISSUE_p. Acknowledges are taken during a retrain by the rule above, since
+SENT_p still covers the lines sent before it.
+
+Whenever ACK_p passes ISSUE_p (a late acknowledge after a retrain), ISSUE_p
+takes ACK_p in the same cycle, and a read in flight for a line below the new
+ACK_p is cancelled and does not load the flit register (R3).
+
+Path loss
+---------
+
+The flit port drops ``valid`` at the first div2 edge after the core path state
+becomes DOWN, whether or not ``ready`` was high. A lost adapter may never raise
+``ready`` again, and the line is marked dirty anyway (DR-6). A flit taken on
+that edge counts as delivered. This is the one exception to the valid/ready
+rule. From then on the path's acknowledges are ignored and it leaves the
+completion merge.
+
+Marking and the free rule
+-------------------------
+
+The completion merge keeps copies of ACK_p and of the path state that are
+registered at the egress and again beside the merge. Per path,
+
+- FREED_p is the copy of ACK_p while p is live, and MARK_p otherwise,
+- LIMIT is the FREED_p nearer to RETIRE,
+- RETIRE advances by one per cycle while RETIRE ≠ LIMIT and the completion
+  output register is empty or its tag is taken.
+
+Each retire puts the entry's tag on ``mesh_cpl_tag`` and reports {G, region} to
+the resync walker. An entry is therefore freed only when every live path has
+acknowledged it and every lost path's mark walker has passed it, so no entry is
+reused before its region is marked (DR-2). With both paths lost, each line
+completes once its region is marked.
+
+When p becomes DOWN as seen beside the merge, MARK_p takes the same copy of
+ACK_p in the same cycle, so FREED_p does not move. The mark walker then reads
+the tracker at MARK_p, requests a mark of that entry's region and advances.
+While p is down it keeps following HEAD and marks new lines as they arrive. The walker is caught up when MARK_p = HEAD.
+
+Allocation stalls, and ``mesh_wr_ready`` falls once the ingress buffer is full,
+while any of these holds:
+
+- HEAD - RETIRE would exceed ``TRACKER_DEPTH``, counting the lines already
+  between the ingress and allocation,
+- a log sweep runs,
+- either path requests a stall from UP_WAIT.
+
+Dirty log and filter
+--------------------
+
+The log holds 2^17 bits in 2,048 words of 64 bits. Region r is in word
+w = r[16:6], bit r[5:0], bank w[2:0] and bank address w[10:3]. Each of the
+eight banks performs one read or one write per cycle. A mark is a
+read-modify-write that sets one bit, and a clear is one that resets one bit.
+Each word's read-modify-write is atomic, with forwarding between back-to-back
+operations on one word.
+
+Each bank remembers the last region it marked, and a mark of that region skips
+the read-modify-write, so the backlog walk runs at one entry per cycle. A clear
+or a sweep that reaches the bank empties that filter, because otherwise a region
+cleared in between would not be marked again. Every mark request, filtered or
+not, is reported to the resync walker.
+
+A core reset sweeps the log to all ones, and the LOG_CLEAR command sweeps it to
+zeros. A sweep writes all eight banks in parallel and takes 256 cycles. A
+LOG_CLEAR during a sweep restarts it from word 0 with zeros. Marks and clears
+requested during a sweep are held and applied after it.
+
+Resync walker
+-------------
+
+The walker runs while both paths are live and ``CTRL.RESYNC_EN`` is 1. It reads
+the log words in ascending order, wrapping at the end, and offers each set bit
+whose region is not in its table on ``mesh_rgn_number``. The table has eight
+entries, which also bounds the completions that ``mesh_rgn_done`` can bring.
+While the table is full, no region is offered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - set when
+     - meaning
+   * - region
+     - the region is first offered
+     - the streamed region
+   * - flag
+     - a mark report for the region, or a retire of a line in the region, while
+       the entry is valid
+     - the region was written during its copy
+   * - done
+     - ``mesh_rgn_done`` brings the region
+     - the copy engine has finished
+   * - hold_G
+     - with done, taking HEAD
+     - lines allocated before the done
+
+An entry is made when its region is first offered. A mark or a retire that
+comes while the offer waits for ``ready`` therefore sets the flag too. The entry is
+released once done is set and RETIRE has reached hold_G, that is once all
+lines allocated before the done has retired. On release the log bit is cleared
+only if the flag is clear. A flagged region stays dirty and is streamed again on
+a later pass (R1, DR-3). A mark report in the cycle of the release still
+counts and keeps the bit set.
+
+A done for a region that is not in the table is ignored and sets the RGN_DONE
+error bit. A second done for an entry that is already done records hold_G
+again. When the walker stops because a path leaves the live states or
+``RESYNC_EN`` falls, a region already offered stays valid until it is taken,
+and dones and releases go on as before.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macro
+     - count
+     - size (um)
+     - contents
+   * - replay bank
+     - ``fakeram_256x128``
+     - 4 per path
+     - 16.72 x 84
+     - 128 data bits of a line at G mod 256
+   * - header bank
+     - ``fakeram_256x64``
+     - 2 per path
+     - 16.72 x 42
+     - header, byte enables and S of a line at G mod 256
+   * - log bank
+     - ``fakeram_256x64``
+     - 8
+     - 16.72 x 42
+     - 256 words of the dirty log
+
+A 256x128 macro covers 16.72 x 84 = 1,404.48 um2 and a 256x64 macro
+16.72 x 42 = 702.24 um2. The twenty macros cover
+
+    8 x 1,404.48 + 12 x 702.24 = 11,235.84 + 8,426.88 = 19,662.72 um2.
+
+Their signal pins are all on one long edge on M4, so a macro is placed R0, MY,
+MX or R180 and not turned by 90 degrees. Their supply pins are M4 stripes
+across the macro. The macros have
+8 x 138 + 12 x 74 = 1,992 inputs.
+
+The kit's simulation model ORs a write into the old word and drives X on
+``rd_out`` in a cycle without an access, and the flit register captures
+``rd_out`` only at the end of a read slot. The macros have a single Liberty view, which is typical
+only. It costs a 10% derate at SS and FF, and figures that rest on it are
+estimates. Hold at the SRAM inputs is 50 ps.
+
+
+Resets
+======
+
+Each of ``rst_core_n``, ``rst_div2_n`` and ``rst_div4_n`` enters a two-flop
+synchronizer of kit flops with an asynchronous reset (``mru_reset_sync``),
+followed by two flops of the same domain without one. Only the output of the
+last flop is the functional reset, which is active high and synchronous to its
+domain. Assertion is therefore synchronous too, and all flops of a domain
+enter and leave reset on the same edge (R5). Assertion takes effect 2 to 3
+cycles of the domain's clock after the pin falls, and release 4 to 5 cycles
+after it rises. In shift mode the functional resets are held inactive. All
+other flops have a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one.
+
+No port accepts a transfer while the logic behind it is in reset. Sunward-MRU
+ports and registers, section Resets, lists each port.
+
+Core reset alone
+----------------
+
+- All protocol state is discarded. The tracker, which knew which regions were
+  outstanding, is cleared, and the pointers, the resync table and the
+  registers return to their reset values.
+- Both paths are DOWN and ignore acknowledges. Each comes up only on a PATH_UP
+  message, which the link layer sends after restarting the remote's sequence at
+  0, so a stale acknowledge cannot reach the new ring (DR-4).
+- When the reset ends, the log is swept to all ones in 256 cycles, because the
+  dirty record is lost. ``mesh_wr_ready`` stays low until the sweep ends.
+  Software clears the log with LOG_CLEAR once the replicas are known to agree.
+- A sideband message accepted before the reset is lost with the path state.
+
+Div2 reset alone
+----------------
+
+- Both flit ports and the AXI4-Lite port are idle, and acknowledges are
+  dropped.
+- While the reset is in force both paths behave as in RETRAIN. Each issue
+  pointer is held at its acknowledge pointer and no read is made. When the
+  reset ends, each path continues in the state it had and a live path reissues
+  from ACK_p. A flit lost from the flit register is among the reissued lines.
+- Path state, pointers and configuration registers are core state and survive.
+  A register write accepted before the reset takes effect, but its response is
+  lost.
+
+Div4 reset alone
+----------------
+
+- ``pa_sb_ready`` and ``pb_sb_ready`` are low. No message is accepted, and
+  the sender keeps any message it offers.
+- A message accepted before the reset reaches the core path state (R4). The
+  capture into the core takes one core cycle after the div4 edge that accepted
+  it, and the synchronized reset cannot act before the next div4 edge.
+- The core keeps its path state.
+
+
+Floorplan
+=========
+
+The outline is a rectangle of width to height 1.4:1. Utilization is the
+standard-cell and macro area over the core area less the keep-out, taken at the
+floorplan with scan flops and taps, and it starts at 53%. The keep-out is a
+square of 9% of the outline, centred at (W/3, H/2), over the base die's power
+TSV field. It is a hard placement blockage and a routing obstruction on M1 to
+M7, power straps included.
+
+Outline
+-------
+
+The outline depends on the cell area of the first synthesis. We derive it here
+with the plan's estimate of 8,400 um2 of cells (about 15,400 flops and 33,000
+other instances) and take the core as the whole outline. The floorplan script
+applies the same rules to the real area, and the run record gives the final
+numbers.
+
+- The macros and cells cover 19,662.72 + 8,400 = 28,062.7 um2.
+- At 53% the core outside the keep-out is 28,062.7 / 0.53 = 52,948 um2.
+- The keep-out takes 9%, so the outline is 52,948 / 0.91 = 58,185 um2, with
+  H = sqrt(58,185 / 1.4) = 203.9 um and W = 285.4 um.
+- The keep-out side is 0.3 sqrt(W H) = 72.4 um. Centred at (95.1, 101.9), it
+  spans x = 58.9 to 131.3 and y = 65.7 to 138.1.
+
+Placement
+---------
+
+.. code-block:: text
+
+    y=H +-------------------------------------------------------------+
+        |            | log B, 4 banks |  B flit band (north pins)      |   |
+        |  mesh      |----------------|  path B macro field (6)        | E |
+        |  ingress   |    keep-out    |--------------------------------| clk
+        |  tracker   |   72 x 72 um   |  path A macro field (6)        | axi
+        |  completion|----------------|                                |   |
+        |  resync    | log A, 4 banks |  A flit band (south pins)      |   |
+    y=0 +-------------------------------------------------------------+
+        x=0         W/3                                              x=W
+
+- The west strip, beside the mesh pins, holds the ingress, sequencer, tracker,
+  completion merge and resync walker. The mesh pins sit around the midline.
+- Four log banks stand in a row under the keep-out and four in a row over it,
+  beside the walker. A row is two back-to-back pairs with a 14 um channel
+  between them, 4 x 16.72 + 14 = 80.9 um wide. Two rows of two would need
+  84 um of height against the 65.7 um between the keep-out and each edge. Each
+  row is therefore centred on the keep-out and reaches 4.25 um past each of its
+  sides, from x = 54.7 to 135.6 (DR-5). The distribution buses run past these rows on M5 to M7.
+- The path A field lies east of the log rows in the south half. Its four replay
+  columns and one column of the two stacked header banks stand in back-to-back
+  pairs, so that their pins face channels of at least 14 um, because shorter
+  rows beside a macro get no taps. The first channel is shared with the last log
+  bank. The field is 5 x 16.72 + 2 x 14 = 111.6 um wide, from x = 149.6 to
+  261.2.
+- A flit band of 12 um between each field and its edge holds the flit register,
+  the acknowledge and sideband capture and the adapter pins.
+- The path B field is the mirror image of path A's in the north half.
+- The east strip, 285.4 - 261.2 = 24.2 um wide, holds the divider and clock
+  root at the ``clk_core`` pin on the midline, the AXI4-Lite port and
+  registers, and the reset and scan pins.
+
+Minimum height
+--------------
+
+The stacked fields need two replay columns (168 um), two flit bands (24 um)
+and a 2 um halo on the inner edge of each field, so H must be at least 196 um.
+At 1.4:1 and 53% that outline (274.4 x 196 um) holds
+0.53 x 0.91 x 53,782 - 19,662.7 = 6,277 um2 of cells, about 6,300 um2 at the
+floorplan. The estimate leaves 7.9 um of height in hand. If the first synthesis
+gives less cell area, the outline still follows 53%, and path B's field moves
+east of path A's by one column pitch, so that the two fields overlap in height
+without touching (DR-8). The floorplan check in CI holds the macros to these
+rules.
+
+The completion merge reads both acknowledge pointers every core cycle, but they
+come from opposite edges around the keep-out. Each pointer is registered at its
+egress and again beside the merge, which adds two cycles to completion and
+nothing to any limit.
+
+
+Clock tree
+==========
+
+Insertion from the ``clk_core`` pin is at most 350 ps to core sinks and 420 ps
+to divided sinks. Skew is at most 80 ps within each domain and between launch
+and capture clocks at every crossing register, so the divided trees are
+balanced against the core tree at the registers that cross.
+
+The west corners lie 285 + 102 = 387 um (Manhattan) from the root on the east
+midline. With RVT BUFx12 buffers on M5 (19.3 ohm/um) the trunk alone costs 230
+to 310 ps, and with the root mux and three fan-out levels insertion reaches 415
+to 495 ps at SS (DR-10). We therefore run the trunk on M7 (12.5 ohm/um) with
+pre-placed LVT or SLVT buffers from the root to a spine at the die centre, and
+hang the leaves from it. A trial tree on the first placed database confirms 350
+and 420 ps before the RTL is frozen.
+
+We clock the macros on the core tree about 40 ps ahead of their input
+registers, within the 80 ps skew target. That meets the 50 ps hold at the SRAM
+inputs without several delay cells on each of the 1,992 inputs.
+
+
+Power grid
+==========
+
+- M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh.
+- Supply points on M9 in a regular array, 30 um apart per rail to start.
+- Straps on M1 to M7 stop at the keep-out edge, and M8 and M9 cross it.
+- The macros' M4 supply stripes are joined by M5 straps over each macro.
+
+The drop limit at TT is 2% of 0.7 V, 14 mV per rail. The macros take
+8 x 7 + 12 x 4 = 104 mW, and we estimate 50 to 60 mW of logic. That is 154 to
+164 mW, 220 to 234 mA per rail, or 2.6 to 2.8 W/mm2 over the outline. A 30 um
+pitch gives each supply point 900 um2, about 2.5 mW (3.6 mA) at the mean
+density. The macro fields are the densest load (5.0 W/mm2 over a 256x128 and
+5.7 W/mm2 over a 256x64 macro). A point there carries about 7 mA, and the
+pitch is tightened over the fields if the analysis asks for it. SLVT cells stay
+at or below 25% of all cells.
+
+
+Scan
+====
+
+There are 16 scan chains, and each stays inside one domain. No chain then
+crosses between trees, and no lockup latches are needed. With about 15,400 flops we plan
+13 core chains, two div2 chains and one div4 chain, about 1,070 flops in the
+longest. The scan script sets the split from the real flop counts. Mux-D scan
+flops replace the plain flops after the floorplan, and chains are stitched by
+location after global placement. The phase counter, the sync register and the
+four reset flops of each domain are not scanned.
+
+
+Performance
+===========
+
+Throughput
+----------
+
+We count the 480 ns round trip as the tracker sees it, from the allocation of an
+entry to its retirement, which is 480 / 0.9398 = 511 core cycles (DR-11). An
+entry held for 511 cycles at one line every two cycles needs 255.5 entries, so
+256 entries sustain the full rate, and a smaller depth scales the rate by
+depth/256.
+
+The bench's remote model subtracts the specification's ingress-to-flit limit
+of 11 cycles and an acknowledge-to-retire allowance of 5 cycles (DR-11). It
+presents the cumulative acknowledge for a flit at the last div2 edge within
+511 - 11 - 5 = 495 core cycles of the div2 edge at which the flit was taken,
+494 cycles later. An entry then lives its allocation-to-flit time (5 cycles, 6
+with a slot wait), those 494 cycles and its acknowledge-to-retire time. That
+time counts from the div2 edge that samples the acknowledge to the edge at which
+the line's tag appears on ``mesh_cpl_tag``, and we hold it to at most 10 cycles,
+so the entry lives at most 510 cycles and 256 entries keep the full rate. With a
+short round trip the datapath alone must sustain the full rate.
+
+Ingress to flit
+---------------
+
+The flit reaches both path pins at edge 7 of the latency table, or at edge 8
+when the write waits one slot. We count from the edge that accepts beat 0 to
+the div2 edge at which the line's flit is valid at both paths' pins, with
+``ready`` high. That leaves three cycles against the specification's 11.
+
+Path down to last flit
+----------------------
+
+A message at the sideband pins is accepted at the next div4 edge (cycle 0).
+The core takes it from the div4 register in the following core cycle, and the
+path state changes by cycle 2 at the latest. Reads stop at once, and flit
+``valid`` falls at the first div2 edge that sees the new state, by cycle 4. A
+message that reaches the pins just after a div4 edge waits up to four core
+cycles for the edge that accepts it, and the neighbour's 1,690 ps budget leaves
+(3,759.2 - 1,690) / 939.8 = 2.2 cycles of that wait. We count from the first
+core edge at which the message is valid at the sideband pins to the div2 edge at
+which that path's flit ``valid`` falls, with ``ready`` held low. That is at most
+8 cycles against the specification's 12 (DR-6).
+
+
+Port budgets
+============
+
+A port budget is the external delay, the same for inputs and outputs, with a
+minimum of 0. Sunward-MRU ports and registers, section Ports, gives each port's
+budget and reference. Each port has a BUFx2_ASAP7_75t_R driver and a 4 fF
+load.
+
+- Core ports (mesh, completion, region stream, ``clk_div_sync``) count from the
+  mean clock arrival at their registers.
+- Divided-clock budgets count from an ideal divided edge at the ``clk_core``
+  pin, so insertion delay counts against them (DR-9).
+- The timer counts a divided clock from its source, the clock gate output,
+  one gate delay (40 to 70 ps with the mux) after the pin. The SDC therefore
+  adds the measured source delay to each divided output maximum and subtracts it
+  from each divided input minimum, at each corner. A budget is never loosened.
+- A divided input then needs about 440 ps of hold padding at SS (420 ps of
+  insertion, 8 ps of hold uncertainty and the flop's hold time), about five
+  HB4xp67 each. That concerns the flit readies, the acknowledges, the sideband
+  inputs and the AXI4-Lite inputs, about 160 bits.
+- No divided clock leaves the block. Each neighbour takes the same phase from
+  the shared sync pulse.
+
+As an example, ``pa_flit_data`` must reach its pin within
+1,879.6 - 940 - 56.4 = 883.2 ps of the launching edge at the ``clk_core`` pin.
+
+
+Protocol model
+==============
+
+The results of the message model and the pipeline model are not in yet.
+
+
+Verification
+============
+
+The bench is written from this specification, and its remote model follows
+the timing above. Its runs print these figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - limit
+   * - ``line_rate_pct``
+     - workload, 480 ns round trip
+     - ``line_rate_pct`` x 256 / ``tracker_depth`` at least 99
+   * - ``tracker_depth``
+     - workload
+     - 128 to 256
+   * - ``peak_rate_pct``
+     - short round trip
+     - at least 99
+   * - ``ingress_to_flit_cycles``
+     - every run that measures it
+     - at most 11
+   * - ``path_down_to_last_flit_cycles``
+     - every run that measures it
+     - at most 12
+
+Rates are percent of one line every two core cycles on both paths. The runs
+are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - traffic
+   * - ``+test=workload``
+     - sustained writes with the 480 ns round trip, every flit checked
+   * - ``+test=short_rtt``
+     - full rate with a short round trip
+   * - ``+test=path_loss``
+     - a path lost with ``ready`` held low
+   * - ``+test=retrain``
+     - retrains with late acknowledges
+   * - ``+test=loss_regions``
+     - a retrain followed by a loss, the backlog spread over two regions
+   * - ``+test=resync``
+     - a path lost during a copy, and writes to a region being copied
+   * - ``+test=resets``
+     - each reset alone in mid-traffic, stale acknowledges, an access in the
+       first cycle after each reset
+   * - ``+test=wrap``
+     - traffic across the 16-bit sequence wrap
+   * - ``+test=registers``
+     - every register, unmapped offsets and writes while traffic runs
+   * - ``+test=path_up``
+     - a path that rejoins while the other carries on
