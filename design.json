@@ -21,12 +21,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.9398, "target_ns": 0.9398}
+    {
+      "port": "clk_core",
+      "period_ns": 0.9398,
+      "target_ns": 0.9398
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_div2_n", "active": "low", "sync": false},
-    {"port": "rst_div4_n", "active": "low", "sync": false}
+    {
+      "port": "rst_div2_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_div4_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sunward_mru_tb",
@@ -37,13 +53,35 @@
     ],
     "inc": [],
     "data": [],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=short_rtt",
+      "+test=path_loss",
+      "+test=retrain",
+      "+test=loss_regions",
+      "+test=resync",
+      "+test=path_up",
+      "+test=resets",
+      "+test=wrap",
+      "+test=registers"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mru_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
