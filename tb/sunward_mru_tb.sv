@@ -1794,7 +1794,7 @@ module sunward_mru_tb;
 
     // acknowledges behind the acknowledge pointer are out of range too
     for (int p = 0; p < 2; p++) begin
-      forced_ack[p] = int'(16'(remotes[p].expected - (p ? 2 : 2000)));
+      forced_ack[p] = int'(16'(remotes[p].expected - (p ? 2 : 2000))) & 32'hFFFF;
       error_expected[p ? BIT_ACK_RANGE_B : BIT_ACK_RANGE_A] = 1'b1;
     end
     wait_cycles(20);
