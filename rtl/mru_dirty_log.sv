@@ -51,23 +51,34 @@ module mru_dirty_log (
 
   localparam logic [IW-1:0] LAST_INDEX   = IW'(DEPTH - 1);
   localparam logic [IW-1:0] DEPTH_WRAP   = IW'(DEPTH);   // adds DEPTH modulo 2^IW
+  localparam int            QUEUE        = 3;             // regions read ahead per walker
 
   // MARK WALKERS
   logic [1:0]           walk_live;
   logic [1:0][15:0]     walk_ack;
-  logic [1:0][16:0]     walk_region;     // tracker read register of each walker
+  logic [1:0][16:0]     tracker_region;
   logic [1:0][15:0]     mark_seq_q;      // MARK, next line whose mark is not yet taken
   logic [1:0][15:0]     read_seq_q;      // next line to read from the tracker
   logic [1:0][IW-1:0]   read_index_q;
-  logic [1:0]           pending_q;       // walk_region holds a mark not yet taken
+  logic [1:0][IW-1:0]   read_index_next;
+  logic [1:0]           fetched_q;       // the tracker shows the entry read last cycle
   logic [1:0]           caught_up_q;
-  logic [IW:0]          head_offset;     // HEAD's index less HEAD, modulo 2^(IW+1)
+  logic [15:0]          head_seq_q;      // HEAD a cycle late
+  logic [IW:0]          head_offset_q;   // HEAD's index less HEAD, modulo 2^(IW+1)
   logic [1:0][IW:0]     start_offset;
   logic [1:0][IW-1:0]   start_wrapped;
   logic [1:0][IW-1:0]   start_index;
+  logic [1:0]           space;
   logic [1:0]           issue;
 
+  // MARK QUEUES
+  logic [1:0][1:0]              queue_count_q;
+  logic [1:0][QUEUE-1:0][16:0]  queue_q;         // regions read and not yet taken
+  logic [1:0]                   pending;
+  logic [1:0][16:0]             walk_region;
+
   // ARBITER
+  logic [1:0][7:0]      filter_match;    // walker's region against each bank's filter
   logic [1:0]           mark_hit;
   logic [1:0]           mark_same;
   logic [1:0]           mark_go;
@@ -91,15 +102,19 @@ module mru_dirty_log (
   logic [5:0]           read_bit_q;
   logic                 read_set_q;
   logic                 read_forward_q;  // takes the word of the operation ahead, not the bank
+  logic                 grant_valid_q;   // read stage copy for the arbiter
+  logic [2:0]           grant_bank_q;
+  logic [7:0]           grant_addr_q;
 
-  // WRITE STAGE
-  logic                 write_valid_q;
-  logic [2:0]           write_bank_q;
-  logic [7:0]           write_addr_q;
-  logic [5:0]           write_bit_q;
-  logic                 write_set_q;
-  logic                 write_forward_q;
-  logic [63:0]          write_mask;
+  // WRITE STAGE, ONE COPY PER ROW
+  logic [1:0]           write_valid_q;   // the row writes this cycle
+  logic [1:0][3:0]      write_pick_q;    // one-hot bank within the row
+  logic [1:0][7:0]      write_addr_q;
+  logic [1:0][5:0]      write_bit_q;
+  logic [1:0]           write_set_q;
+  logic [1:0]           write_forward_q;
+  logic [1:0][63:0]     write_mask;
+  logic [1:0][63:0]     bank_word;       // read word of the row's bank
   logic [1:0][63:0]     row_source;
   logic [1:0][63:0]     row_word;
   logic [1:0][63:0]     forward_q;       // word written last in each row
@@ -110,6 +125,7 @@ module mru_dirty_log (
 
   // SWEEP
   logic                 sweep_busy_q;
+  logic                 sweep_port_q;    // copy of sweep_busy_q for the other units
   logic                 sweep_ones_q;
   logic [7:0]           sweep_addr_q;
   logic                 sweep_write;
@@ -118,6 +134,8 @@ module mru_dirty_log (
   logic [2:0]           scan_bank;
   logic                 scan_take;
   logic [2:0]           scan_bank_q;
+  logic                 scan_high_q;     // the word read is in the upper row
+  logic [1:0][63:0]     scan_row_q;      // word read in each row
 
   // BANKS
   logic [7:0]           bank_ce;
@@ -128,51 +146,79 @@ module mru_dirty_log (
 
   assign walk_live   = {live_b, live_a};
   assign walk_ack    = {ack_seq_b, ack_seq_a};
-  assign walk_region = {mark_region_b, mark_region_a};
+  assign tracker_region = {mark_region_b, mark_region_a};
 
   // WALKER START POINT
   // While the merge sees the path live, MARK follows its ACK copy, and the ring index of that
   // line is worked out from HEAD's own index. ACK never trails HEAD by more than DEPTH lines,
-  // so one correction by DEPTH brings the index into the ring.
-  assign head_offset = {1'b0, head_index} - head_seq[IW:0];
+  // so one correction by DEPTH brings the index into the ring. The offset of HEAD's index is
+  // taken a cycle late, which is still exact because ACK never passes that older HEAD.
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      head_seq_q    <= 16'd0;
+      head_offset_q <= '0;
+    end else begin
+      head_seq_q    <= head_seq;
+      head_offset_q <= {1'b0, head_index} - head_seq[IW:0];
+    end
+  end
 
   for (genvar path = 0; path < 2; path++) begin : g_start
-    assign start_offset[path]  = head_offset + walk_ack[path][IW:0];
+    assign start_offset[path]  = head_offset_q + walk_ack[path][IW:0];
     assign start_wrapped[path] = start_offset[path][IW-1:0] + DEPTH_WRAP;
     assign start_index[path]   = start_offset[path][IW] ? start_wrapped[path]
                                                         : start_offset[path][IW-1:0];
   end
 
   // WALKERS
+  // A walker reads the tracker ahead of its marks and queues the regions, so the arbiter
+  // starts from flops beside the log. A read is issued only while the queue has room for it
+  // and for the read still on the tracker port, without counting this cycle's take, so the
+  // arbiter reaches no pointer. Three entries keep one mark per cycle. The tracker is given
+  // the index of the next cycle, and it sees a new entry only from the cycle after the
+  // allocation, so a walker reads behind HEAD as it was a cycle earlier.
   for (genvar path = 0; path < 2; path++) begin : g_walker
+    assign space[path] = (queue_count_q[path] == 2'd0)
+                      || (queue_count_q[path] == 2'd1)
+                      || ((queue_count_q[path] == 2'd2) && !fetched_q[path]);
     assign issue[path] = !walk_live[path]
-                      && (read_seq_q[path] != head_seq)
-                      && (!pending_q[path] || take[path]);
+                      && (read_seq_q[path] != head_seq_q)
+                      && space[path];
+
+    always_comb begin
+      if (rst_core) begin
+        read_index_next[path] = '0;
+      end else if (walk_live[path]) begin
+        read_index_next[path] = start_index[path];
+      end else if (!issue[path]) begin
+        read_index_next[path] = read_index_q[path];
+      end else if (read_index_q[path] == LAST_INDEX) begin
+        read_index_next[path] = '0;
+      end else begin
+        read_index_next[path] = read_index_q[path] + 1'b1;
+      end
+    end
 
     always_ff @(posedge core_clk) begin
       if (rst_core) begin
         mark_seq_q[path]   <= 16'd0;
         read_seq_q[path]   <= 16'd0;
-        read_index_q[path] <= '0;
-        pending_q[path]    <= 1'b0;
+        read_index_q[path] <= read_index_next[path];
+        fetched_q[path]    <= 1'b0;
       end else if (walk_live[path]) begin
         mark_seq_q[path]   <= walk_ack[path];
         read_seq_q[path]   <= walk_ack[path];
-        read_index_q[path] <= start_index[path];
-        pending_q[path]    <= 1'b0;
+        read_index_q[path] <= read_index_next[path];
+        fetched_q[path]    <= 1'b0;
       end else begin
+        fetched_q[path]    <= issue[path];
+        read_index_q[path] <= read_index_next[path];
         if (issue[path]) begin
           read_seq_q[path] <= read_seq_q[path] + 16'd1;
-          if (read_index_q[path] == LAST_INDEX) begin
-            read_index_q[path] <= '0;
-          end else begin
-            read_index_q[path] <= read_index_q[path] + 1'b1;
-          end
         end
         if (take[path]) begin
           mark_seq_q[path] <= mark_seq_q[path] + 16'd1;
         end
-        pending_q[path] <= issue[path] || (pending_q[path] && !take[path]);
       end
     end
 
@@ -183,12 +229,40 @@ module mru_dirty_log (
         caught_up_q[path] <= (mark_seq_q[path] == head_seq);
       end
     end
+
+    // MARK QUEUE
+    always_ff @(posedge core_clk) begin
+      if (rst_core || walk_live[path]) begin
+        queue_count_q[path] <= 2'd0;
+      end else begin
+        queue_count_q[path] <= queue_count_q[path] + {1'b0, fetched_q[path]} - {1'b0, take[path]};
+      end
+    end
+
+    for (genvar slot = 0; slot < QUEUE; slot++) begin : g_slot
+      always_ff @(posedge core_clk) begin
+        if (take[path]) begin
+          if (fetched_q[path] && (queue_count_q[path] == 2'(slot + 1))) begin
+            queue_q[path][slot] <= tracker_region[path];
+          end else if (slot < QUEUE - 1) begin
+            queue_q[path][slot] <= queue_q[path][(slot + 1) % QUEUE];
+          end
+        end else if (fetched_q[path] && (queue_count_q[path] == 2'(slot))) begin
+          queue_q[path][slot] <= tracker_region[path];
+        end
+      end
+    end
+
+    assign walk_region[path] = queue_q[path][0];
+    assign pending[path] = (queue_count_q[path] != 2'd0);
   end
 
-  assign mark_read_a      = issue[0];
-  assign mark_read_b      = issue[1];
-  assign mark_index_a     = read_index_q[0];
-  assign mark_index_b     = read_index_q[1];
+  // The tracker takes the next index whenever it moves, and during a core reset, so that its
+  // register holds the walker's index before the first read.
+  assign mark_read_a      = rst_core || walk_live[0] || issue[0];
+  assign mark_read_b      = rst_core || walk_live[1] || issue[1];
+  assign mark_index_a     = read_index_next[0];
+  assign mark_index_b     = read_index_next[1];
   assign mark_seq_a       = mark_seq_q[0];
   assign mark_seq_b       = mark_seq_q[1];
   assign mark_caught_up_a = caught_up_q[0];
@@ -197,31 +271,36 @@ module mru_dirty_log (
   // REQUEST CHECKS
   // A granted operation reads its bank in the next cycle, while the operation now in the read
   // stage writes. A request therefore goes ahead when its bank differs from that operation's,
-  // when it modifies the same word (the write is forwarded), or, for a mark, when the bank's
-  // filter holds its region.
+  // or when it modifies the same word (the write is forwarded). The filter needs no say in the
+  // grant. The operation in the read stage is the latest on its bank, so that bank's filter
+  // holds the requested region only if the operation marked it, which is the same word. The
+  // filter then only decides whether the mark enters the read-modify-write.
   for (genvar path = 0; path < 2; path++) begin : g_check
-    assign mark_hit[path]  = filter_valid_q[walk_region[path][8:6]]
-                          && (filter_q[walk_region[path][8:6]]
-                              == {walk_region[path][16:9], walk_region[path][5:0]});
-    assign mark_same[path] = read_valid_q
-                          && (read_bank_q == walk_region[path][8:6])
-                          && (read_addr_q == walk_region[path][16:9]);
-    assign mark_go[path]   = pending_q[path]
+    for (genvar bank = 0; bank < 8; bank++) begin : g_match
+      assign filter_match[path][bank] = filter_valid_q[bank]
+                                     && (filter_q[bank]
+                                         == {walk_region[path][16:9], walk_region[path][5:0]});
+    end
+
+    assign mark_hit[path]  = filter_match[path][walk_region[path][8:6]];
+    assign mark_same[path] = grant_valid_q
+                          && (grant_bank_q == walk_region[path][8:6])
+                          && (grant_addr_q == walk_region[path][16:9]);
+    assign mark_go[path]   = pending[path]
                           && !sweep_busy_q
-                          && (mark_hit[path]
-                              || mark_same[path]
-                              || !read_valid_q
-                              || (read_bank_q != walk_region[path][8:6]));
+                          && (mark_same[path]
+                              || !grant_valid_q
+                              || (grant_bank_q != walk_region[path][8:6]));
   end
 
   // A clear waits while the mark report names its region, because the resync walker decided
   // on the clear before it saw that mark.
-  assign clear_same = read_valid_q
-                   && (read_bank_q == clear_region[8:6])
-                   && (read_addr_q == clear_region[16:9]);
+  assign clear_same = grant_valid_q
+                   && (grant_bank_q == clear_region[8:6])
+                   && (grant_addr_q == clear_region[16:9]);
   assign clear_go   = !sweep_busy_q
                    && !(mark_report_valid && (mark_report_region == clear_region))
-                   && (clear_same || !read_valid_q || (read_bank_q != clear_region[8:6]));
+                   && (clear_same || !grant_valid_q || (grant_bank_q != clear_region[8:6]));
 
   // ARBITRATION
   // A clear request holds off both walkers, so a mark of its region either reached the resync
@@ -242,12 +321,12 @@ module mru_dirty_log (
   end
 
   // SELECTED OPERATION
+  // The operation's fields are selected by clear_valid rather than by the grant. That gives the
+  // same fields whenever an operation is taken, because no mark is taken beside a clear request.
   assign op_valid  = clear_take || take[0] || take[1];
-  assign op_region = clear_take ? clear_region : (take[0] ? walk_region[0] : walk_region[1]);
+  assign op_region = clear_valid ? clear_region : (take[0] ? walk_region[0] : walk_region[1]);
   assign op_hit    = (take[0] && mark_hit[0]) || (take[1] && mark_hit[1]);
-  assign op_same   = (clear_take && clear_same)
-                  || (take[0] && mark_same[0])
-                  || (take[1] && mark_same[1]);
+  assign op_same   = clear_valid ? clear_same : (take[0] ? mark_same[0] : mark_same[1]);
   assign op_rmw    = op_valid && !op_hit;
 
   // MARK REPORT
@@ -260,61 +339,68 @@ module mru_dirty_log (
   end
 
   always_ff @(posedge core_clk) begin
-    if (take[0] || take[1]) begin
-      mark_report_region <= op_region;
-    end
+    mark_report_region <= op_region;
   end
 
   // READ STAGE
+  // The arbiter reads its own copy of the stage, so the bank address multiplexers do not load
+  // the grant. The fields load in every cycle and count only with their valid bit.
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
-      read_valid_q <= 1'b0;
+      read_valid_q  <= 1'b0;
+      grant_valid_q <= 1'b0;
     end else begin
-      read_valid_q <= op_rmw;
+      read_valid_q  <= op_rmw;
+      grant_valid_q <= op_rmw;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (op_rmw) begin
-      read_bank_q    <= op_region[8:6];
-      read_addr_q    <= op_region[16:9];
-      read_bit_q     <= op_region[5:0];
-      read_set_q     <= !clear_take;
-      read_forward_q <= op_same;
-    end
+    read_bank_q    <= op_region[8:6];
+    read_addr_q    <= op_region[16:9];
+    read_bit_q     <= op_region[5:0];
+    read_set_q     <= !clear_valid;
+    read_forward_q <= op_same;
+    grant_bank_q   <= op_region[8:6];
+    grant_addr_q   <= op_region[16:9];
   end
 
   // WRITE STAGE
-  always_ff @(posedge core_clk) begin
-    if (rst_core) begin
-      write_valid_q <= 1'b0;
-    end else begin
-      write_valid_q <= read_valid_q;
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (read_valid_q) begin
-      write_bank_q    <= read_bank_q;
-      write_addr_q    <= read_addr_q;
-      write_bit_q     <= read_bit_q;
-      write_set_q     <= read_set_q;
-      write_forward_q <= read_forward_q;
-    end
-  end
-
-  assign write_mask = 64'd1 << write_bit_q;
-
-  // Each row of four banks has its own modify logic and forward register, so no word crosses
-  // the keep-out between the rows.
+  // Each row of four banks has its own copy of the stage, its modify logic and its forward
+  // register, so nothing in the write stage crosses the keep-out between the rows. The fields
+  // load in every cycle and count only with the row's valid bit.
   for (genvar row = 0; row < 2; row++) begin : g_row
-    assign row_source[row] = write_forward_q ? forward_q[row]
-                                             : bank_rdata[{row[0], write_bank_q[1:0]}];
-    assign row_word[row]   = write_set_q ? (row_source[row] | write_mask)
-                                         : (row_source[row] & ~write_mask);
+    always_ff @(posedge core_clk) begin
+      if (rst_core) begin
+        write_valid_q[row] <= 1'b0;
+      end else begin
+        write_valid_q[row] <= read_valid_q && (read_bank_q[2] == row[0]);
+      end
+    end
 
     always_ff @(posedge core_clk) begin
-      if (write_valid_q && (write_bank_q[2] == row[0])) begin
+      write_pick_q[row]    <= 4'd1 << read_bank_q[1:0];
+      write_addr_q[row]    <= read_addr_q;
+      write_bit_q[row]     <= read_bit_q;
+      write_set_q[row]     <= read_set_q;
+      write_forward_q[row] <= read_forward_q;
+    end
+
+    always_comb begin
+      bank_word[row] = '0;
+      for (int pick = 0; pick < 4; pick++) begin
+        bank_word[row] = bank_word[row]
+                       | ({64{write_pick_q[row][pick]}} & bank_rdata[row * 4 + pick]);
+      end
+    end
+
+    assign write_mask[row] = 64'd1 << write_bit_q[row];
+    assign row_source[row] = write_forward_q[row] ? forward_q[row] : bank_word[row];
+    assign row_word[row]   = write_set_q[row] ? (row_source[row] | write_mask[row])
+                                              : (row_source[row] & ~write_mask[row]);
+
+    always_ff @(posedge core_clk) begin
+      if (write_valid_q[row]) begin
         forward_q[row] <= row_word[row];
       end
     end
@@ -322,63 +408,86 @@ module mru_dirty_log (
 
   // FILTER
   // Every clear to a bank empties its filter, and a sweep empties all of them, or a mark of a
-  // region cleared since its last mark would be skipped.
+  // region cleared since its last mark would be skipped. A mark enters the filter from its
+  // report a cycle later, hit or not. Until then the filter only misses a region it could have
+  // held, which costs a read-modify-write and loses nothing. A report in the first cycle of a
+  // sweep is dropped, because the sweep rewrites its word.
   for (genvar bank = 0; bank < 8; bank++) begin : g_filter
+    logic mark_bank;
+    logic clear_bank;
+
+    assign mark_bank  = mark_report_valid
+                     && !sweep_busy_q
+                     && (mark_report_region[8:6] == 3'(bank));
+    assign clear_bank = clear_take && (clear_region[8:6] == 3'(bank));
+
     always_ff @(posedge core_clk) begin
       if (rst_core) begin
         filter_valid_q[bank] <= 1'b0;
-      end else if (log_clear) begin
+      end else if (log_clear || clear_bank) begin
         filter_valid_q[bank] <= 1'b0;
-      end else if (op_rmw && (op_region[8:6] == 3'(bank))) begin
-        filter_valid_q[bank] <= !clear_take;
+      end else if (mark_bank) begin
+        filter_valid_q[bank] <= 1'b1;
       end
     end
 
     always_ff @(posedge core_clk) begin
-      if (op_rmw && !clear_take && (op_region[8:6] == 3'(bank))) begin
-        filter_q[bank] <= {op_region[16:9], op_region[5:0]};
+      if (mark_bank) begin
+        filter_q[bank] <= {mark_report_region[16:9], mark_report_region[5:0]};
       end
     end
   end
 
   // SWEEP
   // The sweep starts once the read and write stages are empty, then writes all eight banks at
-  // one address per cycle.
-  assign sweep_write = sweep_busy_q && !read_valid_q && !write_valid_q;
+  // one address per cycle. The busy flag is kept twice, so the units outside do not load the
+  // copy that the arbiter reads.
+  assign sweep_write = sweep_busy_q && !read_valid_q && !(|write_valid_q);
 
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
       sweep_busy_q <= 1'b1;
+      sweep_port_q <= 1'b1;
       sweep_ones_q <= 1'b1;
       sweep_addr_q <= 8'd0;
     end else if (log_clear) begin
       sweep_busy_q <= 1'b1;
+      sweep_port_q <= 1'b1;
       sweep_ones_q <= 1'b0;
       sweep_addr_q <= 8'd0;
     end else if (sweep_write) begin
       sweep_addr_q <= sweep_addr_q + 8'd1;
       if (sweep_addr_q == 8'hFF) begin
         sweep_busy_q <= 1'b0;
+        sweep_port_q <= 1'b0;
       end
     end
   end
 
-  assign sweep_busy = sweep_busy_q;
+  assign sweep_busy = sweep_port_q;
 
   // SCAN READ
   assign scan_bank  = scan_word[2:0];
   assign scan_ready = !sweep_busy_q
-                   && !(write_valid_q && (write_bank_q == scan_bank))
+                   && !(write_valid_q[scan_bank[2]] && write_pick_q[scan_bank[2]][scan_bank[1:0]])
                    && !(read_valid_q && !read_forward_q && (read_bank_q == scan_bank));
   assign scan_take  = scan_valid && scan_ready;
 
+  // The word is registered in its row beside the banks and leaves the log two cycles after the
+  // request, so no bank output crosses the keep-out in the cycle it is read.
   always_ff @(posedge core_clk) begin
     if (scan_take) begin
       scan_bank_q <= scan_bank;
     end
   end
 
-  assign scan_data = bank_rdata[scan_bank_q];
+  always_ff @(posedge core_clk) begin
+    scan_high_q   <= scan_bank_q[2];
+    scan_row_q[0] <= bank_rdata[{1'b0, scan_bank_q[1:0]}];
+    scan_row_q[1] <= bank_rdata[{1'b1, scan_bank_q[1:0]}];
+  end
+
+  assign scan_data = scan_high_q ? scan_row_q[1] : scan_row_q[0];
 
   // BANKS
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
@@ -386,7 +495,7 @@ module mru_dirty_log (
     logic bank_read;
     logic bank_scan;
 
-    assign bank_write = write_valid_q && (write_bank_q == 3'(bank));
+    assign bank_write = write_valid_q[bank / 4] && write_pick_q[bank / 4][bank % 4];
     assign bank_read  = read_valid_q && !read_forward_q && (read_bank_q == 3'(bank));
     assign bank_scan  = scan_take && (scan_bank == 3'(bank));
 
@@ -398,7 +507,7 @@ module mru_dirty_log (
       if (sweep_write) begin
         bank_addr[bank] = sweep_addr_q;
       end else if (bank_write) begin
-        bank_addr[bank] = write_addr_q;
+        bank_addr[bank] = write_addr_q[bank / 4];
       end else if (bank_read) begin
         bank_addr[bank] = read_addr_q;
       end else begin

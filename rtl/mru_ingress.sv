@@ -19,12 +19,25 @@ module mru_ingress (
   output logic [63:0]   line_be,
   output logic [47:0]   line_hdr,
 
+  // ADMISSION
+  input  logic [15:0]   head_seq,
+  input  logic [15:0]   retire_seq,
+  input  logic          sweep_busy,
+  input  logic          up_request_a,
+  input  logic          up_request_b,
+
   // ERROR
   output logic          framing_error
 );
 
+  // Room kept for lines admitted but not yet counted in HEAD.
+  localparam int ADMIT_ROOM = 4;
+
   logic         beat_second_q;   // next beat taken is beat 1
+  logic         beat_second_next;
   logic         accept;
+  logic [15:0]  occupancy;
+  logic         admit_q;         // a new line can be allocated at once
 
   logic         main_valid_q;    // input register
   logic [255:0] main_data_q;
@@ -54,13 +67,27 @@ module mru_ingress (
 
   assign skid_valid_next = skid_valid_q ? !main_free : (accept && !main_free);
 
+  // ADMISSION
+  // Beat 0 of a line is taken only while the tracker has room for it and for the lines
+  // already inside, so an admitted line never waits for an entry and keeps its latency.
+  assign occupancy        = head_seq - retire_seq;
+  assign beat_second_next = accept ? !beat_second_q : beat_second_q;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      admit_q <= 1'b0;
+    end else begin
+      admit_q <= (occupancy <= 16'(mru_pkg::TRACKER_DEPTH - ADMIT_ROOM)) && !sweep_busy && !up_request_a && !up_request_b;
+    end
+  end
+
   // Ready is registered from line_ready, so the mesh sees a stall one cycle late and the skid
   // register takes the beat already under way.
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
       mesh_wr_ready <= 1'b0;
     end else begin
-      mesh_wr_ready <= line_ready && !skid_valid_next;
+      mesh_wr_ready <= line_ready && !skid_valid_next && (beat_second_next || admit_q);
     end
   end
 

@@ -2,7 +2,7 @@
 package mru_pkg;
 
   // SIZES
-  localparam int TRACKER_DEPTH = 256;   // 128 to 256 entries
+  localparam int TRACKER_DEPTH = 201;   // 128 to 256 entries
   localparam int INDEX_WIDTH   = 8;     // ring index bits
 
   // PATH STATE

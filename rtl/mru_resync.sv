@@ -42,6 +42,7 @@ module mru_resync (
 
   localparam int ENTRIES = 8;
 
+  logic                      resync_en_q;      // CTRL.RESYNC_EN taken beside the walker
   logic                      running;
 
   // TABLE
@@ -52,12 +53,15 @@ module mru_resync (
   logic [ENTRIES-1:0][15:0]  entry_hold_q;     // HEAD when the copy completed
   logic [ENTRIES-1:0]        entry_passed_q;   // RETIRE has reached entry_hold_q
   logic [ENTRIES-1:0][15:0]  entry_lag;
+  logic [ENTRIES-1:0]        passing;          // entry_passed_q of the next cycle
+  logic [ENTRIES-1:0]        due;              // released in the next cycle unless a done comes
   logic [ENTRIES-1:0]        mark_hit;
   logic [ENTRIES-1:0]        retire_hit;
   logic [ENTRIES-1:0]        done_hit;
-  logic [ENTRIES-1:0]        word_hit;         // entry lies in the word being read
+  logic [ENTRIES-1:0]        word_hit;         // entry lies in the word being requested
   logic [ENTRIES-1:0]        watched;          // entry handed to the copy engine
   logic                      table_full;
+  logic [3:0]                table_count_q;
 
   // COMPLETIONS
   logic                      done_valid_q;
@@ -68,8 +72,11 @@ module mru_resync (
   logic [ENTRIES-1:0]        release_pick;
   logic [ENTRIES-1:0]        release_taken;
   logic [16:0]               release_region;
-  logic                      release_dirty;
-  logic                      release_any;
+  logic [ENTRIES-1:0]        chosen_q;         // entry whose release is under way
+  logic [16:0]               chosen_region_q;
+  logic                      chosen_live;
+  logic                      chosen_dirty;
+  logic                      chosen_wait;
 
   // INSERT
   logic [ENTRIES-1:0]        free_pick;
@@ -77,19 +84,37 @@ module mru_resync (
 
   // SCAN
   logic [10:0]               scan_word_q;
-  logic                      scan_wait_q;      // scan_data holds the word this cycle
+  logic                      scan_wait_q;      // the log reads the word requested last cycle
+  logic                      scan_arrive_q;    // scan_data holds the word this cycle
   logic [10:0]               held_index_q;
   logic [63:0]               held_word_q;      // set bits of held_index_q not yet streamed
   logic [63:0]               table_mask;
+  logic [63:0]               table_mask_q;     // table regions of the word being read
   logic [63:0]               lowest_bit;
   logic [5:0]                lowest_index;
+  logic [63:0]               lowest_bit_q;     // lowest set bit of held_word_q a cycle ago
+  logic [5:0]                lowest_index_q;
+  logic                      held_steady_q;    // held_word_q is unchanged since last cycle
 
   logic                      rgn_valid_q;
   logic [16:0]               rgn_number_q;
   logic [ENTRIES-1:0]        rgn_entry_q;      // table entry of the region on mesh_rgn_number
-  logic [31:0]               streamed_q;
+  logic                      taken_q;          // the copy engine took a region last cycle
+  logic [15:0]               streamed_low_q;
+  logic [15:0]               streamed_high_q;
+  logic                      low_full;
 
-  assign running = resync_en && live_a && live_b;
+  // The enable comes from the register block at the far edge, so it is registered here and
+  // offers start and stop a cycle after it changes.
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      resync_en_q <= 1'b0;
+    end else begin
+      resync_en_q <= resync_en;
+    end
+  end
+
+  assign running = resync_en_q && live_a && live_b;
 
   // COMPLETION INPUT
   always_ff @(posedge core_clk) begin
@@ -120,42 +145,66 @@ module mru_resync (
                        && (entry_region_q[entry] == done_number_q);
       word_hit[entry]   = entry_valid_q[entry] && (entry_region_q[entry][16:6] == held_index_q);
       entry_lag[entry]  = retire_seq - entry_hold_q[entry];
+      due[entry]        = entry_valid_q[entry] && entry_done_q[entry] && !entry_lag[entry][15];
+      passing[entry]    = due[entry] && !done_hit[entry];
       releasable[entry] = entry_valid_q[entry] && entry_done_q[entry] && entry_passed_q[entry];
     end
   end
 
   assign table_full = &entry_valid_q;
 
-  always_comb begin
-    table_count = 4'd0;
-    for (int entry = 0; entry < ENTRIES; entry++) begin
-      table_count = table_count + {3'd0, entry_valid_q[entry]};
+  // The count of entries in use is kept beside the table, so the register port reads a flop.
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      table_count_q <= 4'd0;
+    end else begin
+      table_count_q <= table_count_q + {3'd0, insert} - {3'd0, |release_taken};
     end
   end
 
+  assign table_count = table_count_q;
+
   // RELEASE
-  // One entry is released per cycle. The log refuses a clear for the region of the mark it
-  // reports in the same cycle, and the request is withdrawn a cycle later when that report has
-  // set the flag. A retire report needs no such guard, because every line older than the hold
-  // point was reported a cycle before entry_passed_q could rise.
+  // One entry is released per cycle. It is chosen a cycle ahead from the hold check that
+  // entry_passed_q is about to take, so the clear request and its region come from flops
+  // without delaying the release. The choice is checked again in the cycle it acts, which also
+  // drops it when a second done has restarted the entry's wait. The
+  // log refuses a clear for the region of the mark it reports in the same cycle, and the
+  // request is withdrawn a cycle later when that report has set the flag. A retire report
+  // needs no such guard, because every line older than the hold point was reported a cycle
+  // before entry_passed_q could rise.
   always_comb begin
     release_pick   = '0;
     release_region = '0;
-    release_dirty  = 1'b0;
     for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
-      if (releasable[entry]) begin
+      if (due[entry] && !chosen_q[entry]) begin
         release_pick   = '0;
         release_pick[entry] = 1'b1;
         release_region = entry_region_q[entry];
-        release_dirty  = entry_flag_q[entry];
       end
     end
   end
 
-  assign release_any   = |release_pick;
-  assign clear_valid   = release_any && !release_dirty;
-  assign clear_region  = release_region;
-  assign release_taken = (release_dirty || clear_ready) ? release_pick : '0;
+  assign chosen_live   = |(chosen_q & releasable);
+  assign chosen_dirty  = |(chosen_q & entry_flag_q);
+  assign chosen_wait   = chosen_live && !chosen_dirty && !clear_ready;
+  assign clear_valid   = chosen_live && !chosen_dirty;
+  assign clear_region  = chosen_region_q;
+  assign release_taken = (chosen_live && !chosen_wait) ? chosen_q : '0;
+
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      chosen_q <= '0;
+    end else if (!chosen_wait) begin
+      chosen_q <= release_pick;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!chosen_wait) begin
+      chosen_region_q <= release_region;
+    end
+  end
 
   // INSERT
   always_comb begin
@@ -168,10 +217,14 @@ module mru_resync (
     end
   end
 
+  // A region is inserted only into an empty port register, so mesh_rgn_ready reaches no table
+  // state. That offers at most one region every two cycles, which leaves a cycle to find the
+  // next set bit of the held word in flops. An insert waits for a cycle after the word changes.
   assign insert = running
                && (held_word_q != 64'd0)
+               && held_steady_q
                && !table_full
-               && (!rgn_valid_q || mesh_rgn_ready);
+               && !rgn_valid_q;
 
   // TABLE ENTRIES
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
@@ -187,7 +240,7 @@ module mru_resync (
 
     always_ff @(posedge core_clk) begin
       if (insert && free_pick[entry]) begin
-        entry_region_q[entry] <= {held_index_q, lowest_index};
+        entry_region_q[entry] <= {held_index_q, lowest_index_q};
         entry_flag_q[entry]   <= 1'b0;
         entry_done_q[entry]   <= 1'b0;
       end else begin
@@ -212,7 +265,7 @@ module mru_resync (
       if (rst_core) begin
         entry_passed_q[entry] <= 1'b0;
       end else begin
-        entry_passed_q[entry] <= entry_done_q[entry] && !done_hit[entry] && !entry_lag[entry][15];
+        entry_passed_q[entry] <= passing[entry];
       end
     end
   end
@@ -227,11 +280,13 @@ module mru_resync (
   end
 
   // SCAN READ
-  // No word is read in a cycle that requests a clear. The table loses that entry at the end of
-  // the cycle, before the word arrives, while the read would still see the bit set.
+  // A word arrives two cycles after its request, and one request is outstanding at a time. No
+  // word is read in a cycle that requests a clear. The table loses that entry at the end of the
+  // cycle, before the mask is formed, while the read would still see the bit set.
   assign scan_valid = running
                    && !sweep_busy
                    && !scan_wait_q
+                   && !scan_arrive_q
                    && !clear_valid
                    && (held_word_q == 64'd0);
   assign scan_word  = scan_word_q;
@@ -239,10 +294,12 @@ module mru_resync (
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
       scan_word_q  <= 11'd0;
-      scan_wait_q  <= 1'b0;
-      held_index_q <= 11'd0;
+      scan_wait_q   <= 1'b0;
+      scan_arrive_q <= 1'b0;
+      held_index_q  <= 11'd0;
     end else begin
-      scan_wait_q <= scan_valid && scan_ready;
+      scan_wait_q   <= scan_valid && scan_ready;
+      scan_arrive_q <= scan_wait_q;
       if (scan_valid && scan_ready) begin
         scan_word_q  <= scan_word_q + 11'd1;
         held_index_q <= scan_word_q;
@@ -251,8 +308,9 @@ module mru_resync (
   end
 
   // HELD WORD
-  // Regions already in the table are taken out when the word arrives. A region released
-  // later without a clear stays dirty and is found on the next pass.
+  // Regions already in the table are taken out when the word arrives, by a mask formed in the
+  // cycle after the request. No region enters the table in between, and one released then
+  // without a clear stays dirty and is found on the next pass.
   always_comb begin
     table_mask = 64'd0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -260,6 +318,10 @@ module mru_resync (
         table_mask[entry_region_q[entry][5:0]] = 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    table_mask_q <= table_mask;
   end
 
   assign lowest_bit = held_word_q & (~held_word_q + 64'd1);
@@ -273,16 +335,25 @@ module mru_resync (
     end
   end
 
+  always_ff @(posedge core_clk) begin
+    lowest_bit_q   <= lowest_bit;
+    lowest_index_q <= lowest_index;
+  end
+
   // A log sweep rewrites every word, so the held copy is dropped.
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
-      held_word_q <= 64'd0;
-    end else if (sweep_busy) begin
-      held_word_q <= 64'd0;
-    end else if (scan_wait_q) begin
-      held_word_q <= scan_data & ~table_mask;
-    end else if (insert) begin
-      held_word_q <= held_word_q & ~lowest_bit;
+      held_word_q   <= 64'd0;
+      held_steady_q <= 1'b0;
+    end else begin
+      held_steady_q <= !sweep_busy && !scan_arrive_q && !insert;
+      if (sweep_busy) begin
+        held_word_q <= 64'd0;
+      end else if (scan_arrive_q) begin
+        held_word_q <= scan_data & ~table_mask_q;
+      end else if (insert) begin
+        held_word_q <= held_word_q & ~lowest_bit_q;
+      end
     end
   end
 
@@ -299,7 +370,7 @@ module mru_resync (
 
   always_ff @(posedge core_clk) begin
     if (insert) begin
-      rgn_number_q <= {held_index_q, lowest_index};
+      rgn_number_q <= {held_index_q, lowest_index_q};
       rgn_entry_q  <= free_pick;
     end
   end
@@ -308,14 +379,26 @@ module mru_resync (
   assign mesh_rgn_number = rgn_number_q;
 
   // STREAMED COUNT
+  // The count follows the transfer a cycle late, so mesh_rgn_ready drives a single flop, and
+  // it is kept in two halves, the upper one stepping when the lower one wraps.
+  assign low_full = (streamed_low_q == 16'hFFFF);
+
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
-      streamed_q <= 32'd0;
-    end else if (rgn_valid_q && mesh_rgn_ready) begin
-      streamed_q <= streamed_q + 32'd1;
+      taken_q         <= 1'b0;
+      streamed_low_q  <= 16'd0;
+      streamed_high_q <= 16'd0;
+    end else begin
+      taken_q <= rgn_valid_q && mesh_rgn_ready;
+      if (taken_q) begin
+        streamed_low_q <= streamed_low_q + 16'd1;
+      end
+      if (taken_q && low_full) begin
+        streamed_high_q <= streamed_high_q + 16'd1;
+      end
     end
   end
 
-  assign streamed_count = streamed_q;
+  assign streamed_count = {streamed_high_q, streamed_low_q};
 
 endmodule

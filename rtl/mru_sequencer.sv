@@ -17,7 +17,6 @@ module mru_sequencer (
   // STALLS
   input  logic [15:0]                     retire_seq,
   input  logic                            retire,
-  input  logic                            sweep_busy,
   input  logic                            up_request_a,
   input  logic                            up_request_b,
 
@@ -69,7 +68,7 @@ module mru_sequencer (
 
   // BACK-PRESSURE
   // The full flag is registered, so it counts this cycle's allocation and retirement.
-  assign line_ready = !full_q && !sweep_busy && !up_request_a && !up_request_b;
+  assign line_ready = !full_q && !up_request_a && !up_request_b;
   assign allocate   = line_valid && line_ready;
   assign occupancy  = head_seq_q - retire_seq;
 

@@ -23,37 +23,140 @@ module mru_tracker (
   output logic [16:0]                     mark_region_b
 );
 
-  localparam int DEPTH = mru_pkg::TRACKER_DEPTH;
+  localparam int IW     = mru_pkg::INDEX_WIDTH;
+  localparam int DEPTH  = mru_pkg::TRACKER_DEPTH;
+  localparam int SLOTS  = 16;                          // entries per group
+  localparam int GROUPS = (DEPTH + SLOTS - 1) / SLOTS;
+  localparam int COPIES = 4;                           // write stage copies, one per quarter
+  localparam int SPAN   = (DEPTH + COPIES - 1) / COPIES;
 
-  logic [11:0] tag_q    [DEPTH];
-  logic [16:0] region_q [DEPTH];
+  logic [11:0]       tag_q    [DEPTH];
+  logic [16:0]       region_q [DEPTH];
+
+  // WRITE STAGE
+  logic [COPIES-1:0]              write_valid_q;
+  logic [GROUPS-1:0]              write_group_q;
+  logic [SLOTS-1:0]               write_slot_q;
+  logic [COPIES-1:0][11:0]        write_tag_q;
+  logic [COPIES-1:0][16:0]        write_region_q;
+
+  // READ ADDRESSES
+  logic [GROUPS-1:0] tag_group_q;      // retire address, copy for the tag
+  logic [SLOTS-1:0]  tag_slot_q;
+  logic [GROUPS-1:0] retire_group_q;   // retire address, copy for the region
+  logic [SLOTS-1:0]  retire_slot_q;
+  logic [GROUPS-1:0] mark_group_a_q;
+  logic [SLOTS-1:0]  mark_slot_a_q;
+  logic [GROUPS-1:0] mark_group_b_q;
+  logic [SLOTS-1:0]  mark_slot_b_q;
+
+  logic [DEPTH-1:0]  tag_select;
+  logic [DEPTH-1:0]  retire_select;
+  logic [DEPTH-1:0]  mark_select_a;
+  logic [DEPTH-1:0]  mark_select_b;
+  logic [11:0]       retire_tag_next;
+  logic [16:0]       retire_region_next;
+  logic [16:0]       mark_region_a_next;
+  logic [16:0]       mark_region_b_next;
+
+  // INDEX DECODE
+  function automatic logic [GROUPS-1:0] group_of(logic [IW-5:0] high);
+    group_of = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      group_of[group] = (high == (IW-4)'(group));
+    end
+  endfunction
+
+  function automatic logic [SLOTS-1:0] slot_of(logic [3:0] low);
+    slot_of = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_of[slot] = (low == 4'(slot));
+    end
+  endfunction
+
+  // WRITE STAGE
+  // The allocation is registered with its index decoded, so the array's enables and data are
+  // driven from flops beside it. Each quarter of the array has its own copy of the valid bit
+  // and the data, so no flop drives more than a quarter of the entries.
+  always_ff @(posedge core_clk) begin
+    write_group_q <= group_of(alloc_index[IW-1:4]);
+    write_slot_q  <= slot_of(alloc_index[3:0]);
+    for (int copy = 0; copy < COPIES; copy++) begin
+      write_valid_q[copy]  <= alloc_valid;
+      write_tag_q[copy]    <= alloc_tag;
+      write_region_q[copy] <= alloc_region;
+    end
+  end
 
   // ENTRIES
   // Entries carry no reset because every read lies between RETIRE and HEAD, where each entry
   // has been written.
-  always_ff @(posedge core_clk) begin
-    if (alloc_valid) begin
-      tag_q[alloc_index]    <= alloc_tag;
-      region_q[alloc_index] <= alloc_region;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    always_ff @(posedge core_clk) begin
+      if (write_valid_q[entry / SPAN]
+          && write_group_q[entry / SLOTS]
+          && write_slot_q[entry % SLOTS]) begin
+        tag_q[entry]    <= write_tag_q[entry / SPAN];
+        region_q[entry] <= write_region_q[entry / SPAN];
+      end
     end
   end
 
-  // RETIRE READ
-  // The completion port register holds this read, so the retire port has no register here.
-  assign retire_tag    = tag_q[retire_index];
-  assign retire_region = region_q[retire_index];
+  // READ PORTS
+  // Every read port registers the index it is given as a one-hot group and slot, then the
+  // entry it selects, so an entry comes out two cycles after its index and both the select
+  // tree and the wire to the reader start from flops. Each reader gives the index of its
+  // next read a cycle ahead. An index given in the cycle after the allocation already reads
+  // the new entry, because the array is written as that index is registered. The retire port
+  // keeps two copies of its index, so no select drives more than the 17 bits of a region.
+  always_ff @(posedge core_clk) begin
+    tag_group_q    <= group_of(retire_index[IW-1:4]);
+    tag_slot_q     <= slot_of(retire_index[3:0]);
+    retire_group_q <= group_of(retire_index[IW-1:4]);
+    retire_slot_q  <= slot_of(retire_index[3:0]);
+  end
 
-  // MARK READ REGISTERS
   always_ff @(posedge core_clk) begin
     if (mark_read_a) begin
-      mark_region_a <= region_q[mark_index_a];
+      mark_group_a_q <= group_of(mark_index_a[IW-1:4]);
+      mark_slot_a_q  <= slot_of(mark_index_a[3:0]);
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (mark_read_b) begin
-      mark_region_b <= region_q[mark_index_b];
+      mark_group_b_q <= group_of(mark_index_b[IW-1:4]);
+      mark_slot_b_q  <= slot_of(mark_index_b[3:0]);
     end
+  end
+
+  // READ SELECTS
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_select
+    assign tag_select[entry]    = tag_group_q[entry / SLOTS] && tag_slot_q[entry % SLOTS];
+    assign retire_select[entry] = retire_group_q[entry / SLOTS] && retire_slot_q[entry % SLOTS];
+    assign mark_select_a[entry] = mark_group_a_q[entry / SLOTS] && mark_slot_a_q[entry % SLOTS];
+    assign mark_select_b[entry] = mark_group_b_q[entry / SLOTS] && mark_slot_b_q[entry % SLOTS];
+  end
+
+  // READ DATA
+  always_comb begin
+    retire_tag_next    = '0;
+    retire_region_next = '0;
+    mark_region_a_next = '0;
+    mark_region_b_next = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      retire_tag_next    = retire_tag_next    | ({12{tag_select[entry]}} & tag_q[entry]);
+      retire_region_next = retire_region_next | ({17{retire_select[entry]}} & region_q[entry]);
+      mark_region_a_next = mark_region_a_next | ({17{mark_select_a[entry]}} & region_q[entry]);
+      mark_region_b_next = mark_region_b_next | ({17{mark_select_b[entry]}} & region_q[entry]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    retire_tag    <= retire_tag_next;
+    retire_region <= retire_region_next;
+    mark_region_a <= mark_region_a_next;
+    mark_region_b <= mark_region_b_next;
   end
 
 endmodule

@@ -221,6 +221,11 @@ module sunward_mru (
     .line_data     (line_data),
     .line_be       (line_be),
     .line_hdr      (line_hdr),
+    .head_seq      (head_seq),
+    .retire_seq    (retire_seq),
+    .sweep_busy    (sweep_busy),
+    .up_request_a  (up_request_a),
+    .up_request_b  (up_request_b),
     .framing_error (framing_error)
   );
 
@@ -236,7 +241,6 @@ module sunward_mru (
     .window_base  (window_base),
     .retire_seq   (retire_seq),
     .retire       (retire),
-    .sweep_busy   (sweep_busy),
     .up_request_a (up_request_a),
     .up_request_b (up_request_b),
     .alloc_valid  (alloc_valid),
