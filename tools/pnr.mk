@@ -64,7 +64,7 @@ place: floorplan
 	$(call pnr_stage,place,floorplan,\
 	  $(pnr_common) && $(call pnr_section,PLACEMENT) && \
 	  cat $(PNR_ROOT)/flow/scan_stitch.tcl $(PNR_ROOT)/flow/place_report.tcl,\
-	  $(PNR_RESULTS)/3_place.def,\
+	  $(PNR_RESULTS)/3_place.v,\
 	  $(PNR_ORFS) do-place)
 
 cts_trial: place
