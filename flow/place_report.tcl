@@ -1,5 +1,16 @@
 # PLACED LAYOUT
+# The netlist leaves out taps and fill, which carry no logic, so that the
+# equivalence check reads every cell from Liberty.
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
 write_def $::env(RESULTS_DIR)/3_place.def
+write_verilog -remove_cells $physical_only $::env(RESULTS_DIR)/3_place.v
 
 # TIMING AT SS
 # Worst and total negative setup slack for each clock, and the worst paths
