@@ -7,6 +7,7 @@ PNR_NETLIST ?= $(PNR_ROOT)/build/synth/sunward_mru.v
 PNR_SDC     ?= $(PNR_ROOT)/constraints/func.sdc
 PNR_CONFIG   = $(PNR_ROOT)/flow/config.mk
 LAYPNR      ?= /usr/local/bin/laypnr
+PNR_THREADS ?= 8
 
 PNR_RESULTS = $(PNR_WORK)/results/asap7/sunward_mru/$(PNR_VARIANT)
 PNR_REPORTS = $(PNR_WORK)/reports/asap7/sunward_mru/$(PNR_VARIANT)
@@ -15,7 +16,7 @@ PNR_STAMPS  = $(PNR_WORK)/stamps/$(PNR_VARIANT)
 
 PNR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(PNR_WORK) FLOW_VARIANT=$(PNR_VARIANT) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(PNR_THREADS) \
   SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC)
 
 # STAMPS
