@@ -11,4 +11,6 @@ placement.
 Run         Stage reached   WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
 ==========  ==============  ==========  =========  =========  ========  =====  ===========
 synth-01    synthesis       +5 (est)    0 (est)    not timed  --        --     27,361
+place-01    trial tree      -40.4       -288.7     not timed  12,905    --     not recorded
+place-02    placement       -92.0       -1533.2    not timed  not run   --     28,883
 ==========  ==============  ==========  =========  =========  ========  =====  ===========

@@ -1,10 +1,10 @@
 Placement 01: first full netlist through placement and a trial clock tree
 ==========================================================================
 
-We placed the first synthesized netlist of the whole block (55,685 cells, 13,919 registers,
-27,356 um2 with the macros; netlist sha256 ``71159b58cd54c217...``) with the floorplan, pin,
-macro, grid and scan scripts in ``flow/``, then built a trial clock tree on the placed
-database. Timing is at SS with the functional constraints, 5% derates, setup uncertainty and
+The first synthesized netlist of the whole block (55,685 cells, 13,919 registers,
+27,356 um2 with the macros; netlist sha256 ``71159b58cd54c217...``) was placed with the
+floorplan, pin, macro, grid and scan scripts in ``flow/``, and a trial clock tree was built on
+the placed database. Timing is at SS with the functional constraints, 5% derates, setup uncertainty and
 ideal clocks, on placement estimates. Nothing was routed.
 
 Floorplan
@@ -72,7 +72,7 @@ to M7 pass above the macros and the traffic between the west strip and the path 
 to go round the keep-out. The router reported no gcell edge short of free tracks, so the
 layout is expected to route, but this is the first place to look if it does not.
 
-We tried two changes and kept neither:
+Two changes were tried, and neither was kept:
 
 =======================================  ========  =========  ========  ===============
 run                                      WNS (ps)  TNS (ps)   failing   overflow tracks

@@ -38,7 +38,7 @@ Tracker depth
 -------------
 
 At 256 entries the block is 14% over the planned 49,000 instances, because the logic
-outside the flops came out larger than the plan assumed. We synthesized the same RTL at
+outside the flops came out larger than the plan assumed. The same RTL was synthesized at
 other depths, with only ``TRACKER_DEPTH`` changed in a copy of ``mru_pkg.sv``:
 
 =======  ===========  ==========
@@ -55,7 +55,7 @@ Depth    Instances    Registers
 Each entry costs 29 flops and about 122 instances with its share of the read
 multiplexers. A straight line through 128 and 256 reaches 49,000 at 200.3 entries, and
 the direct counts put 201 nearest (26 instances short). Single depths scatter by about 200
-instances around the line, so 200 and 201 are equally good. We recommend a depth of 201,
+instances around the line, so 200 and 201 are equally good. A depth of 201 was chosen,
 which keeps the rate at the round trip at 201/256 of the full rate.
 
 Checks
