@@ -304,9 +304,12 @@ that is bits 36 to 20 of the byte offset in the window. A line outside the
 window wraps into it, so software must keep mirrored writes inside the window.
 
 ``mesh_wr_ready`` is low during a core reset and during the log sweep that
-follows it. It also falls once the ingress buffer is full while allocation
-stalls, which happens while the tracker is full, while a log sweep runs and
-while a path waits to go live.
+follows it. The first beat of a line is accepted only while the tracker holds
+at most ``TRACKER_DEPTH`` - 4 lines, no log sweep runs and no path waits to go
+live. The four entries left cover the lines already accepted but not yet
+allocated. The second beat of a line is accepted whenever the ingress buffer
+has room. A line that has been accepted therefore never waits for a tracker
+entry, and its first-beat-to-flit latency stays within the figure below.
 
 
 Completion
