@@ -309,7 +309,7 @@ at most ``TRACKER_DEPTH`` - 4 lines, no log sweep runs and no path waits to go
 live. The four entries left cover the lines already accepted but not yet
 allocated. The second beat of a line is accepted whenever the ingress buffer
 has room. A line that has been accepted therefore never waits for a tracker
-entry, and its first-beat-to-flit latency stays within the figure below.
+entry, and its latency from first beat to flit does not grow with the load.
 
 
 Completion
