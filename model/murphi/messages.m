@@ -176,25 +176,19 @@ end;
 -- REMOTE
 -- go-back-N: only the next number is taken
 procedure deliver(p: path_t; number: sequence_t; line: sequence_t);
-var newest: boolean;
 begin
   if number = remote[p].expect then
     assert live(p) "flit accepted on a path that is down";
     assert line = (egress[p].base + remote[p].expect) % SEQUENCE "remote received a line out of order";
     assert distance(retire, line) < outstanding() "remote received a freed line";
-    newest := true;
-    for later: sequence_t do
-      if distance(retire, later) < outstanding() & distance(retire, later) > distance(retire, line)
-         & tracker[later].region = tracker[line].region then
-        newest := false;
-      end;
-    end;
-    remote[p].replica[tracker[line].region] := newest;
+    remote[p].replica[tracker[line].region] := tracker[line].newest;
     remote[p].expect := next(remote[p].expect);
     remote[p].received := true;
   end;
 
-  -- acknowledge every flit, a discarded one too
+  -- The remote answers every flit, a discarded one too, with its cumulative
+  -- acknowledge. A div2 reset drops acknowledges, and only the reissued flits
+  -- that follow it bring them back.
   if remote[p].received then
     remote[p].ack_valid := true;
     remote[p].ack := (remote[p].expect + SEQUENCE - 1) % SEQUENCE;
@@ -283,7 +277,6 @@ begin
     remote[p].link := LINK_DOWN;
     remote[p].sideband_valid := false;
     remote[p].ack_valid := false;
-    remote[p].received := false;
     for r: region_t do
       remote[p].replica[r] := false;
     end;
@@ -443,6 +436,7 @@ ruleset p: path_t do
   begin
     faults := faults - 1;
     remote[p].link := LINK_DOWN;
+    undefine remote[p].received;
     send_message(p, PATH_DOWN);
   end;
 
@@ -548,8 +542,11 @@ invariant "replicas agree or region dirty"
   end;
 
 -- END OF TRAFFIC
--- Mesh writes and link faults may end at any point. From then on every path must
--- end in the resynchronized idle state, which the deadlock check confirms.
+-- Mesh writes and link faults may end at any point. From then on the block must
+-- reach the resynchronized idle state, and there the environment starts a new
+-- round. The checker counts a state whose only successor is itself as a
+-- deadlock, so the idle state must move on. Any other state without a way out
+-- is a real deadlock.
 function resynchronized(): boolean;
 begin
   return !writing & faults = 0 & retire = head & !div2_reset
@@ -570,8 +567,10 @@ begin
   faults := 0;
 end;
 
-rule "idle"
+rule "traffic resumes"
   resynchronized()
 ==>
 begin
+  writing := true;
+  faults := FAULTS;
 end;

@@ -4,7 +4,7 @@ const
   SEQUENCE: 8;
   REGIONS: 2;                        -- two regions to a log word
   WORDS: (REGIONS + 1) / 2;
-  FAULTS: 1;                         -- retrains and losses in one run
+  FAULTS: 2;                         -- retrains and losses in one run
   SWEEPS: 1;
 
 -- TYPES
