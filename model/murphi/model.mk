@@ -7,9 +7,9 @@ MODEL_NAMES   = messages pipeline
 MODEL_LIMIT   = 300
 MODEL_THREADS = 4
 
-.PHONY: model
+.PHONY: model model_bad
 
-model:
+model: model_bad
 	@mkdir -p $(MODEL_DIR)
 	@failed=0; \
 	for name in $(MODEL_NAMES); do \
@@ -19,5 +19,31 @@ model:
 	  grep -q "No error found" $(MODEL_DIR)/$$name.log && verdict=PASS || verdict=FAIL; \
 	  [ $$verdict = PASS ] || failed=1; \
 	  echo "$$name $$verdict $$(grep -m1 'states,' $(MODEL_DIR)/$$name.log)"; \
+	done; \
+	exit $$failed
+
+# BAD CASES
+# Each case patches a copy of one model and passes only if the checker reports
+# the error named in the case.
+MODEL_BAD_DIR   = build/model/bad
+MODEL_BAD_CASES = model_retrain_in_up_wait model_ack_not_repeated model_free_before_mark
+
+model_bad:
+	@failed=0; \
+	for case in $(MODEL_BAD_CASES); do \
+	  dir=$(MODEL_BAD_DIR)/$$case; \
+	  rm -rf $$dir; \
+	  mkdir -p $$dir; \
+	  patchfile=$$(ls tests/cases/$$case/*.patch); \
+	  name=$$(basename $$patchfile .patch); \
+	  expected=$$(cat tests/cases/$$case/expected_error); \
+	  cp model/murphi/$$name.m $$dir/$$name.m && \
+	  patch -s $$dir/$$name.m $$patchfile && \
+	  rumur --threads 1 --output $$dir/$$name.c $$dir/$$name.m > $$dir/$$name.gen.log 2>&1 && \
+	  gcc -std=c11 -O2 -mcx16 -o $$dir/$$name $$dir/$$name.c -lpthread > $$dir/$$name.cc.log 2>&1 && \
+	  { timeout $(MODEL_LIMIT) $$dir/$$name > $$dir/$$name.log 2>&1; true; } && \
+	  grep -A2 "error trace for the error" $$dir/$$name.log | grep -qF "$$expected" && \
+	  verdict="fails with $$expected, as it must" || { verdict="FAIL, $$expected not found"; failed=1; }; \
+	  echo "$$case $$verdict"; \
 	done; \
 	exit $$failed
