@@ -807,7 +807,171 @@ As an example, ``pa_flit_data`` must reach its pin within
 Protocol model
 ==============
 
-The results of the message model and the pipeline model are not in yet.
+We check the replay, acknowledge, retrain, loss and resync protocol with two
+Murphi models, ``model/murphi/messages.m`` and ``model/murphi/pipeline.m``.
+``make model`` translates each with Rumur for four threads, compiles the
+verifier with ``gcc -O2 -mcx16`` and runs it with a limit of five minutes. A
+model passes only when the checker reports "No error found". A field that holds
+no value in a state (a freed tracker entry, the pointers of a path that is down,
+an empty resync entry, a message not in flight) is undefined. States that differ
+only in dead values are then stored once, and a read of such a field is an
+error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - sizes
+     - states
+     - rules fired
+     - time
+   * - messages
+     - 2 paths, 2 lines in the ring, 8 sequence numbers, 2 regions, 1 resync
+       entry, 2 faults per round
+     - 6,662,521
+     - 32,910,728
+     - 39 s
+   * - pipeline
+     - 2 lines in the ring, 8 sequence numbers, 2 regions in one log word,
+       1 resync entry, 2 faults, 1 LOG_CLEAR
+     - 7,346,239
+     - 18,930,965
+     - 147 s
+
+The figures are from ``make model`` with Rumur v2025.02.02. These are the
+smallest sizes at which the requests collide. Two lines let a backlog meet a new
+line, and two regions let a mark meet the copy of another region. One log word
+puts both mark walkers and the resync clear on one bank. Two faults let a
+retrain meet a loss and let both paths be lost, and one resync entry is enough
+for a mark to meet its region's copy.
+
+Before the models, ``make model`` runs three bad cases from ``tests/cases``. Each
+patches one model and must make the checker report the error that the case
+names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - change
+     - error
+   * - ``model_retrain_in_up_wait``
+     - RETRAIN_DONE in LIVE leaves ISSUE_p where it is
+     - deadlock
+   * - ``model_ack_not_repeated``
+     - the remote acknowledges only lines that it takes
+     - deadlock
+   * - ``model_free_before_mark``
+     - a lost path no longer holds entries for its mark walker (DR-2)
+     - read of a freed tracker entry
+
+Message model
+-------------
+
+The message model takes the reaction of one unit to one event as one step, in
+any order. It holds the sequencer and tracker ring, both path state machines
+with ACK_p, ISSUE_p, BASE_p and MARK_p, the completion merge and its free rule,
+the dirty log as one bit per region, the resync table, and per path a go-back-N
+remote with a replica of every region. The link layer may retrain a path, lose
+it and bring it back, and the div2 domain may be reset. A retrain, a loss or a
+div2 reset is one fault. The start state is the one after a core reset, with
+both paths down and the log all ones.
+
+- Ownership. The pointers stay in order, no freed line reaches a remote, and no
+  line is freed before the remote of every live path has it.
+- Order. Each remote takes lines in sequence order, numbered from BASE_p.
+- Data. When the ring is empty, every region outside the resync table is dirty
+  in the log or holds its newest data in both replicas.
+- Messages. A sideband message that the path state does not expect is an error.
+- Deadlock. Writes and faults may stop in any state. The block must then reach
+  the idle state, with both paths live, the ring and the log empty and both
+  replicas current, and from there the environment starts a new round. After
+  traffic ends every rule moves one of a finite set of counters one way, so
+  every run ends. A state that has no successor and is not idle is reported as
+  a deadlock, and the check therefore covers progress too.
+
+Pipeline model
+--------------
+
+The pipeline model steps one core cycle at a time through the four phases of
+the slot schedule. Path A is modelled in full: the two distribution stages, the
+write and read slots, the flit register and its adapter, the acknowledge and
+sideband capture, the copies of ACK_A and of the path state registered at the
+egress and beside the merge, and mark walker A. Path B appears as the merge sees
+it, as a state, an acknowledge pointer and mark walker B. The tracker ring has
+indices of its own beside G. The log bank has the read-modify-write in flight
+with forwarding, the mark filter and LOG_CLEAR. Inputs at div2 and div4 edges,
+the bank's grant, the offer taken on ``mesh_rgn`` and the copy engine's done
+are chosen freely in every cycle. The model starts with both paths live, the
+ring empty and region 0 still dirty from the reset sweep.
+
+- Ownership. The completion merge and both walkers find in the tracker the line
+  that they expect, a read slot never reads a freed or unwritten slot, no flit
+  is loaded below ACK_A, and the pointers stay in order.
+- Data. Every reported mark is in the log whenever the bank is idle and no
+  clear is pending.
+- Order. Every acknowledge moves ACK_A forward and not past HEAD, and no line
+  is freed before path A's remote has it.
+- Deadlock. From every state at the start of a div4 period, a cooperative
+  environment (flits taken, acknowledges sent, links restored, copies done, no
+  new writes or faults) brings the block to idle within 200 cycles.
+
+What the models leave out
+-------------------------
+
+The message model leaves out
+
+- cycle timing and the registered copies beside the merge,
+- the log banks and their mark filter,
+- a core reset in mid-traffic, LOG_CLEAR and RESYNC_EN,
+- unknown sideband codes, dones for regions not in the table and second dones,
+- more than one resync entry, and line contents finer than a region.
+
+The pipeline model leaves out
+
+- div2 and core resets,
+- retrains of path B and the registers between path B and the merge,
+- more than one log word and bank, and more than one resync entry,
+- the length of a sweep, which it takes as one cycle because marks and clears
+  are held for all of it,
+- back-pressure on ``mesh_cpl``, and WINDOW_BASE.
+
+What the models decide
+----------------------
+
+- RETRAIN_START and RETRAIN_DONE can reach a path in UP_WAIT, because the link
+  layer counts a path as up once it has sent PATH_UP. Both are ignored there,
+  and RETRAIN_DONE in LIVE takes ISSUE_p back to ACK_p, as in RETRAIN. If
+  RETRAIN_DONE does nothing in LIVE, the message model deadlocks. Path B takes
+  PATH_UP, RETRAIN_START arrives while it waits to go live, and B then goes
+  live and sends line 0, which the retraining link discards. RETRAIN_DONE
+  leaves ISSUE_B past line 0, so line 0 is never sent again and never retires.
+- The remote answers every flit, a discarded repeat too, with its cumulative
+  acknowledge, and the block ignores a repeated acknowledge. A div2 reset drops
+  acknowledges, and only the repeats after the reissue bring them back. If the
+  remote acknowledges only the lines that it takes, the message model
+  deadlocks. Line 0 reaches path B's remote, a div2 reset drops its
+  acknowledge, and the remote discards the reissued line 0 without a reply.
+- The link layer restarts the remote at 0 and sends PATH_UP only after the
+  block has taken PATH_DOWN and every acknowledge of the old numbering has
+  arrived. The range rule cannot reject a stale acknowledge whose number falls
+  within the lines sent since the path went live, so both models rely on this
+  order.
+- The copy engine reads a region when it is streamed, which is the most stale
+  moment, and a copy to a path that is down waits until that path is back.
+- Data is followed per region. A line is the newest of its region while no
+  later line in the ring writes the same region, and a write makes both
+  replicas of its region stale until that line or a later copy arrives.
+- The resync entry requests its own clear and stays valid, taking flags, until
+  the bank accepts the clear. A flag set before then cancels the clear. A mark
+  that would hit the filter in the cycle in which the bank takes a clear is
+  held, and its walker repeats it in the next cycle.
+- Numbers are held relative to RETIRE, and in the message model each live
+  path's numbers relative to BASE_p. The rules use differences modulo the
+  sequence size only, so nothing is lost, and rotations are stored once.
+- The checker counts a state whose only successor is itself as a deadlock. The
+  idle state of the message model therefore starts a new round rather than
+  repeating itself.
 
 
 Verification
