@@ -29,6 +29,7 @@ module mru_completion (
   // RETIRE
   output logic                            retire,
   output logic [15:0]                     retire_seq,
+  output logic                            retire_step,
   output logic                            retire_report_valid,
   output logic [16:0]                     retire_report_region
 );
@@ -70,6 +71,7 @@ module mru_completion (
   logic          fetched_q;      // the tracker shows the fetched entry this cycle
   logic          space_fetched_q; // copy of fetched_q for the fetch decision
   logic          retire_q;       // copy of fetched_q for the sequencer
+  logic          step_q;         // copy of fetched_q for the walker's RETIRE
 
   logic [15:0]   retire_seq_q;   // RETIRE, next line to complete
 
@@ -170,10 +172,12 @@ module mru_completion (
       fetched_q       <= 1'b0;
       space_fetched_q <= 1'b0;
       retire_q        <= 1'b0;
+      step_q          <= 1'b0;
     end else begin
       fetched_q       <= fetch;
       space_fetched_q <= fetch;
       retire_q        <= fetch;
+      step_q          <= fetch;
       read_index_q    <= read_index_next;
       if (fetch) begin
         read_seq_q  <= read_next_q;
@@ -184,9 +188,10 @@ module mru_completion (
 
   // RETIRE
   // A line retires in the cycle its entry reaches the buffer, one cycle after the fetch. The
-  // fetch flag is registered three times, so the buffer, the next fetch and the sequencer do
-  // not share one loaded flop.
-  assign retire = retire_q;
+  // fetch flag is registered four times, so the buffer, the next fetch, the sequencer and the
+  // resync walker do not share one loaded flop.
+  assign retire      = retire_q;
+  assign retire_step = step_q;
 
   always_ff @(posedge core_clk) begin
     if (rst_core) begin

@@ -17,7 +17,7 @@ module mru_resync (
   input  logic         live_b,
   input  logic         sweep_busy,
   input  logic [15:0]  head_seq,
-  input  logic [15:0]  retire_seq,
+  input  logic         retire_step,      // RETIRE advances at the coming edge
 
   // REPORTS
   input  logic         retire_report_valid,
@@ -43,7 +43,10 @@ module mru_resync (
   localparam int ENTRIES = 8;
 
   logic                      resync_en_q;      // CTRL.RESYNC_EN taken beside the walker
+  logic                      live_a_q;
+  logic                      live_b_q;
   logic                      running;
+  logic [15:0]               retire_seq_q;     // RETIRE, kept beside the walker
 
   // TABLE
   logic [ENTRIES-1:0]        entry_valid_q;
@@ -114,7 +117,22 @@ module mru_resync (
     end
   end
 
-  assign running = resync_en_q && live_a && live_b;
+  // The merge and the walker sit on opposite sides of the keep-out, so the walker keeps its own
+  // copies of the path state and of RETIRE. Each follows the same inputs as the merge's copy, from
+  // the same reset, and holds the same value in every cycle.
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      live_a_q     <= 1'b0;
+      live_b_q     <= 1'b0;
+      retire_seq_q <= 16'd0;
+    end else begin
+      live_a_q     <= live_a;
+      live_b_q     <= live_b;
+      retire_seq_q <= retire_seq_q + {15'd0, retire_step};
+    end
+  end
+
+  assign running = resync_en_q && live_a_q && live_b_q;
 
   // COMPLETION INPUT
   always_ff @(posedge core_clk) begin
@@ -144,7 +162,7 @@ module mru_resync (
       done_hit[entry]   = done_valid_q && entry_valid_q[entry]
                        && (entry_region_q[entry] == done_number_q);
       word_hit[entry]   = entry_valid_q[entry] && (entry_region_q[entry][16:6] == held_index_q);
-      entry_lag[entry]  = retire_seq - entry_hold_q[entry];
+      entry_lag[entry]  = retire_seq_q - entry_hold_q[entry];
       due[entry]        = entry_valid_q[entry] && entry_done_q[entry] && !entry_lag[entry][15];
       passing[entry]    = due[entry] && !done_hit[entry];
       releasable[entry] = entry_valid_q[entry] && entry_done_q[entry] && entry_passed_q[entry];

@@ -125,6 +125,7 @@ module sunward_mru (
 
   // RETIRE
   logic [15:0]                     retire_seq;
+  logic                            retire_step;
   logic                            retire_report_valid;
   logic [16:0]                     retire_report_region;
 
@@ -297,6 +298,7 @@ module sunward_mru (
     .mesh_cpl_ready       (mesh_cpl_ready),
     .mesh_cpl_tag         (mesh_cpl_tag),
     .retire_seq           (retire_seq),
+    .retire_step          (retire_step),
     .retire_report_valid  (retire_report_valid),
     .retire_report_region (retire_report_region)
   );
@@ -446,11 +448,11 @@ module sunward_mru (
     .mesh_rgn_done_valid  (mesh_rgn_done_valid),
     .mesh_rgn_done_number (mesh_rgn_done_number),
     .resync_en            (resync_en),
-    .live_a               (merge_live_a),
-    .live_b               (merge_live_b),
+    .live_a               (live_a),
+    .live_b               (live_b),
     .sweep_busy           (sweep_busy),
     .head_seq             (head_seq),
-    .retire_seq           (retire_seq),
+    .retire_step          (retire_step),
     .retire_report_valid  (retire_report_valid),
     .retire_report_region (retire_report_region),
     .mark_report_valid    (mark_report_valid),
