@@ -65,6 +65,7 @@ module mru_egress (
   // POINTERS
   logic [15:0]  base_q;
   logic [15:0]  ack_q;
+  logic [15:0]  ack_number_q;     // path number of the newest line acknowledged, ACK - BASE - 1
   logic [15:0]  issue_q;
   logic [15:0]  sent_q;           // one past the newest line loaded since going live
   logic [15:0]  written_q;
@@ -72,6 +73,7 @@ module mru_egress (
   // WRITE REGISTER
   logic         write_valid_q;
   logic [15:0]  write_seq_q;
+  logic [15:0]  write_number_q;   // path number of the next line distributed
   logic [639:0] write_line_q;     // flit layout with the path number on top
 
   // READ
@@ -207,10 +209,20 @@ module mru_egress (
     end
   end
 
+  // The path number is counted, not subtracted from G. No line is in the distribution stages
+  // when the path goes live, and lines arrive in G order, so the count equals G - BASE.
+  always_ff @(posedge core_clk) begin
+    if (rst_core || go_live) begin
+      write_number_q <= 16'd0;
+    end else if (dist_valid) begin
+      write_number_q <= write_number_q + 16'd1;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (dist_valid) begin
       write_seq_q  <= dist_seq;
-      write_line_q <= {dist_seq - base_q, dist_be, dist_hdr, dist_data};
+      write_line_q <= {write_number_q, dist_be, dist_hdr, dist_data};
     end
   end
 
@@ -246,10 +258,11 @@ module mru_egress (
     end
   end
 
+  // The gap is taken in path numbers, so BASE does not enter it and it needs one subtraction.
   always_ff @(posedge core_clk) begin
     if (phase_write) begin
       ack_next_q <= base_q + ack_raw_seq_q + 16'd1;
-      ack_gap_q  <= base_q + ack_raw_seq_q + 16'd1 - ack_q;
+      ack_gap_q  <= ack_raw_seq_q - ack_number_q;
       sent_gap_q <= sent_q - ack_q;
     end
   end
@@ -309,17 +322,22 @@ module mru_egress (
   // POINTER UPDATE
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
-      base_q  <= 16'd0;
-      ack_q   <= 16'd0;
-      issue_q <= 16'd0;
-      sent_q  <= 16'd0;
+      base_q       <= 16'd0;
+      ack_q        <= 16'd0;
+      ack_number_q <= 16'hFFFF;
+      issue_q      <= 16'd0;
+      sent_q       <= 16'd0;
     end else if (go_live) begin
-      base_q  <= head_q;
-      ack_q   <= head_q;
-      issue_q <= head_q;
-      sent_q  <= head_q;
+      base_q       <= head_q;
+      ack_q        <= head_q;
+      ack_number_q <= 16'hFFFF;
+      issue_q      <= head_q;
+      sent_q       <= head_q;
     end else begin
       ack_q <= ack_now;
+      if (ack_take) begin
+        ack_number_q <= ack_raw_seq_q;
+      end
       if (rewind || ack_passes) begin
         issue_q <= ack_now;
       end else begin
@@ -341,7 +359,7 @@ module mru_egress (
       path_ack_seq   <= 16'd0;
       path_issue_seq <= 16'd0;
     end else begin
-      path_ack_seq   <= ack_q - base_q;
+      path_ack_seq   <= ack_number_q + 16'd1;
       path_issue_seq <= issue_q - base_q;
     end
   end
