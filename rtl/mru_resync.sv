@@ -64,7 +64,6 @@ module mru_resync (
   logic [ENTRIES-1:0]        word_hit;         // entry lies in the word being requested
   logic [ENTRIES-1:0]        watched;          // entry handed to the copy engine
   logic                      table_full;
-  logic [3:0]                table_count_q;
 
   // COMPLETIONS
   logic                      done_valid_q;
@@ -171,16 +170,15 @@ module mru_resync (
 
   assign table_full = &entry_valid_q;
 
-  // The count of entries in use is kept beside the table, so the register port reads a flop.
-  always_ff @(posedge core_clk) begin
-    if (rst_core) begin
-      table_count_q <= 4'd0;
-    end else begin
-      table_count_q <= table_count_q + {3'd0, insert} - {3'd0, |release_taken};
+  // The count is formed from the valid bits rather than kept in a counter. The placer puts such
+  // a counter beside the register port on the far edge, and its update then carries this
+  // cycle's insert and release decisions across the die.
+  always_comb begin
+    table_count = 4'd0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      table_count = table_count + {3'd0, entry_valid_q[entry]};
     end
   end
-
-  assign table_count = table_count_q;
 
   // RELEASE
   // One entry is released per cycle. It is chosen a cycle ahead from the hold check that
