@@ -17,7 +17,7 @@ module mru_completion (
   input  logic [15:0]                     mark_seq_b,
 
   // TRACKER
-  output logic [mru_pkg::INDEX_WIDTH-1:0] retire_index,
+  output logic                            retire_fetch,
   input  logic [11:0]                     retire_tag,
   input  logic [16:0]                     retire_region,
 
@@ -34,11 +34,7 @@ module mru_completion (
   output logic [16:0]                     retire_report_region
 );
 
-  localparam int IW      = mru_pkg::INDEX_WIDTH;
-  localparam int DEPTH   = mru_pkg::TRACKER_DEPTH;
   localparam int BUFFERS = 3;                     // tags between the tracker and the port
-
-  localparam logic [IW-1:0] LAST_INDEX = IW'(DEPTH - 1);
 
   logic          live_a_q;
   logic          live_b_q;
@@ -50,8 +46,6 @@ module mru_completion (
   // FETCH
   logic [15:0]   read_seq_q;     // next line to fetch from the tracker
   logic [15:0]   read_next_q;    // read_seq_q + 1
-  logic [IW-1:0] read_index_q;
-  logic [IW-1:0] read_index_next;
   logic          room_a_q;       // FREED_A lies beyond the read pointer
   logic          room_b_q;
   logic signed [15:0] distance_ack_a;
@@ -148,27 +142,14 @@ module mru_completion (
               || ((count_q == 2'd2) && !space_fetched_q);
   assign fetch = room_a_q && room_b_q && space;
 
-  // The tracker is given the index of the next cycle, so the entry of a fetch is on its port
-  // in the cycle after the fetch.
-  always_comb begin
-    if (rst_core) begin
-      read_index_next = '0;
-    end else if (!fetch) begin
-      read_index_next = read_index_q;
-    end else if (read_index_q == LAST_INDEX) begin
-      read_index_next = '0;
-    end else begin
-      read_index_next = read_index_q + 1'b1;
-    end
-  end
-
-  assign retire_index = read_index_next;
+  // The tracker keeps the read pointer itself and steps it on each fetch, so the entry of a
+  // fetch is on its port in the cycle after the fetch.
+  assign retire_fetch = fetch;
 
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
       read_seq_q      <= 16'd0;
       read_next_q     <= 16'd1;
-      read_index_q    <= read_index_next;
       fetched_q       <= 1'b0;
       space_fetched_q <= 1'b0;
       retire_q        <= 1'b0;
@@ -178,7 +159,6 @@ module mru_completion (
       space_fetched_q <= fetch;
       retire_q        <= fetch;
       step_q          <= fetch;
-      read_index_q    <= read_index_next;
       if (fetch) begin
         read_seq_q  <= read_next_q;
         read_next_q <= read_next_q + 16'd1;

@@ -1,7 +1,8 @@
 // Tag and region of every outstanding line, held in flops.
 module mru_tracker (
-  // CLOCK
+  // CLOCK AND RESET
   input  logic                            core_clk,
+  input  logic                            rst_core,
 
   // ALLOCATION
   input  logic                            alloc_valid,
@@ -10,7 +11,7 @@ module mru_tracker (
   input  logic [16:0]                     alloc_region,
 
   // RETIRE READ
-  input  logic [mru_pkg::INDEX_WIDTH-1:0] retire_index,
+  input  logic                            retire_fetch,   // step to the next entry
   output logic [11:0]                     retire_tag,
   output logic [16:0]                     retire_region,
 
@@ -29,6 +30,8 @@ module mru_tracker (
   localparam int GROUPS = (DEPTH + SLOTS - 1) / SLOTS;
   localparam int COPIES = 4;                           // write stage copies, one per quarter
   localparam int SPAN   = (DEPTH + COPIES - 1) / COPIES;
+  localparam int LAST_GROUP = (DEPTH - 1) / SLOTS;
+  localparam int LAST_SLOT  = (DEPTH - 1) % SLOTS;
 
   logic [11:0]       tag_q    [DEPTH];
   logic [16:0]       region_q [DEPTH];
@@ -74,6 +77,25 @@ module mru_tracker (
     end
   endfunction
 
+  // NEXT ENTRY IN RING ORDER
+  function automatic logic [GROUPS-1:0] group_after(logic [GROUPS-1:0] group, logic [SLOTS-1:0] slot);
+    if (group[LAST_GROUP] && slot[LAST_SLOT]) begin
+      group_after = GROUPS'(1);
+    end else if (slot[SLOTS-1]) begin
+      group_after = {group[GROUPS-2:0], group[GROUPS-1]};
+    end else begin
+      group_after = group;
+    end
+  endfunction
+
+  function automatic logic [SLOTS-1:0] slot_after(logic [GROUPS-1:0] group, logic [SLOTS-1:0] slot);
+    if (group[LAST_GROUP] && slot[LAST_SLOT]) begin
+      slot_after = SLOTS'(1);
+    end else begin
+      slot_after = {slot[SLOTS-2:0], slot[SLOTS-1]};
+    end
+  endfunction
+
   // WRITE STAGE
   // The allocation is registered with its index decoded, so the array's enables and data are
   // driven from flops beside it. Each quarter of the array has its own copy of the valid bit
@@ -103,17 +125,29 @@ module mru_tracker (
   end
 
   // READ PORTS
-  // Every read port registers the index it is given as a one-hot group and slot, then the
-  // entry it selects, so an entry comes out two cycles after its index and both the select
-  // tree and the wire to the reader start from flops. Each reader gives the index of its
-  // next read a cycle ahead. An index given in the cycle after the allocation already reads
-  // the new entry, because the array is written as that index is registered. The retire port
-  // keeps two copies of its index, so no select drives more than the 17 bits of a region.
+  // Every read port holds its index as a one-hot group and slot, then registers the entry it
+  // selects, so both the select tree and the wire to the reader start from flops. The mark
+  // walkers give the index of their next read a cycle ahead. An index given in the cycle after
+  // the allocation already reads the new entry, because the array is written as that index is
+  // registered.
+
+  // RETIRE POINTER
+  // Retire reads are in ring order, so the port keeps its own pointer and steps it on each
+  // fetch. Only the fetch flag then crosses from the merge, and it reaches the pointer through
+  // one multiplexer. The pointer is kept twice, so no select drives more than the 17 bits of a
+  // region.
   always_ff @(posedge core_clk) begin
-    tag_group_q    <= group_of(retire_index[IW-1:4]);
-    tag_slot_q     <= slot_of(retire_index[3:0]);
-    retire_group_q <= group_of(retire_index[IW-1:4]);
-    retire_slot_q  <= slot_of(retire_index[3:0]);
+    if (rst_core) begin
+      tag_group_q    <= GROUPS'(1);
+      tag_slot_q     <= SLOTS'(1);
+      retire_group_q <= GROUPS'(1);
+      retire_slot_q  <= SLOTS'(1);
+    end else if (retire_fetch) begin
+      tag_group_q    <= group_after(tag_group_q, tag_slot_q);
+      tag_slot_q     <= slot_after(tag_group_q, tag_slot_q);
+      retire_group_q <= group_after(retire_group_q, retire_slot_q);
+      retire_slot_q  <= slot_after(retire_group_q, retire_slot_q);
+    end
   end
 
   always_ff @(posedge core_clk) begin

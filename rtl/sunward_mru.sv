@@ -113,7 +113,7 @@ module sunward_mru (
 
   // TRACKER READS
   logic                            retire;
-  logic [mru_pkg::INDEX_WIDTH-1:0] retire_index;
+  logic                            retire_fetch;
   logic [11:0]                     retire_tag;
   logic [16:0]                     retire_region;
   logic                            mark_read_a;
@@ -261,11 +261,12 @@ module sunward_mru (
   // TRACKER
   mru_tracker u_tracker (
     .core_clk      (core_clk),
+    .rst_core      (rst_core),
     .alloc_valid   (alloc_valid),
     .alloc_index   (alloc_index),
     .alloc_tag     (alloc_tag),
     .alloc_region  (alloc_region),
-    .retire_index  (retire_index),
+    .retire_fetch  (retire_fetch),
     .retire_tag    (retire_tag),
     .retire_region (retire_region),
     .mark_read_a   (mark_read_a),
@@ -291,7 +292,7 @@ module sunward_mru (
     .mark_seq_a           (mark_seq_a),
     .mark_seq_b           (mark_seq_b),
     .retire               (retire),
-    .retire_index         (retire_index),
+    .retire_fetch         (retire_fetch),
     .retire_tag           (retire_tag),
     .retire_region        (retire_region),
     .mesh_cpl_valid       (mesh_cpl_valid),
