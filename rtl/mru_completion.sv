@@ -17,7 +17,7 @@ module mru_completion (
   input  logic [15:0]                     mark_seq_b,
 
   // TRACKER
-  output logic [mru_pkg::INDEX_WIDTH-1:0] retire_index,
+  output logic                            retire_fetch,
   input  logic [11:0]                     retire_tag,
   input  logic [16:0]                     retire_region,
 
@@ -29,15 +29,12 @@ module mru_completion (
   // RETIRE
   output logic                            retire,
   output logic [15:0]                     retire_seq,
+  output logic                            retire_step,
   output logic                            retire_report_valid,
   output logic [16:0]                     retire_report_region
 );
 
-  localparam int IW      = mru_pkg::INDEX_WIDTH;
-  localparam int DEPTH   = mru_pkg::TRACKER_DEPTH;
   localparam int BUFFERS = 3;                     // tags between the tracker and the port
-
-  localparam logic [IW-1:0] LAST_INDEX = IW'(DEPTH - 1);
 
   logic          live_a_q;
   logic          live_b_q;
@@ -49,8 +46,6 @@ module mru_completion (
   // FETCH
   logic [15:0]   read_seq_q;     // next line to fetch from the tracker
   logic [15:0]   read_next_q;    // read_seq_q + 1
-  logic [IW-1:0] read_index_q;
-  logic [IW-1:0] read_index_next;
   logic          room_a_q;       // FREED_A lies beyond the read pointer
   logic          room_b_q;
   logic signed [15:0] distance_ack_a;
@@ -70,6 +65,7 @@ module mru_completion (
   logic          fetched_q;      // the tracker shows the fetched entry this cycle
   logic          space_fetched_q; // copy of fetched_q for the fetch decision
   logic          retire_q;       // copy of fetched_q for the sequencer
+  logic          step_q;         // copy of fetched_q for the walker's RETIRE
 
   logic [15:0]   retire_seq_q;   // RETIRE, next line to complete
 
@@ -146,35 +142,23 @@ module mru_completion (
               || ((count_q == 2'd2) && !space_fetched_q);
   assign fetch = room_a_q && room_b_q && space;
 
-  // The tracker is given the index of the next cycle, so the entry of a fetch is on its port
-  // in the cycle after the fetch.
-  always_comb begin
-    if (rst_core) begin
-      read_index_next = '0;
-    end else if (!fetch) begin
-      read_index_next = read_index_q;
-    end else if (read_index_q == LAST_INDEX) begin
-      read_index_next = '0;
-    end else begin
-      read_index_next = read_index_q + 1'b1;
-    end
-  end
-
-  assign retire_index = read_index_next;
+  // The tracker keeps the read pointer itself and steps it on each fetch, so the entry of a
+  // fetch is on its port in the cycle after the fetch.
+  assign retire_fetch = fetch;
 
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
       read_seq_q      <= 16'd0;
       read_next_q     <= 16'd1;
-      read_index_q    <= read_index_next;
       fetched_q       <= 1'b0;
       space_fetched_q <= 1'b0;
       retire_q        <= 1'b0;
+      step_q          <= 1'b0;
     end else begin
       fetched_q       <= fetch;
       space_fetched_q <= fetch;
       retire_q        <= fetch;
-      read_index_q    <= read_index_next;
+      step_q          <= fetch;
       if (fetch) begin
         read_seq_q  <= read_next_q;
         read_next_q <= read_next_q + 16'd1;
@@ -184,9 +168,10 @@ module mru_completion (
 
   // RETIRE
   // A line retires in the cycle its entry reaches the buffer, one cycle after the fetch. The
-  // fetch flag is registered three times, so the buffer, the next fetch and the sequencer do
-  // not share one loaded flop.
-  assign retire = retire_q;
+  // fetch flag is registered four times, so the buffer, the next fetch, the sequencer and the
+  // resync walker do not share one loaded flop.
+  assign retire      = retire_q;
+  assign retire_step = step_q;
 
   always_ff @(posedge core_clk) begin
     if (rst_core) begin

@@ -113,7 +113,7 @@ module sunward_mru (
 
   // TRACKER READS
   logic                            retire;
-  logic [mru_pkg::INDEX_WIDTH-1:0] retire_index;
+  logic                            retire_fetch;
   logic [11:0]                     retire_tag;
   logic [16:0]                     retire_region;
   logic                            mark_read_a;
@@ -125,6 +125,7 @@ module sunward_mru (
 
   // RETIRE
   logic [15:0]                     retire_seq;
+  logic                            retire_step;
   logic                            retire_report_valid;
   logic [16:0]                     retire_report_region;
 
@@ -260,11 +261,12 @@ module sunward_mru (
   // TRACKER
   mru_tracker u_tracker (
     .core_clk      (core_clk),
+    .rst_core      (rst_core),
     .alloc_valid   (alloc_valid),
     .alloc_index   (alloc_index),
     .alloc_tag     (alloc_tag),
     .alloc_region  (alloc_region),
-    .retire_index  (retire_index),
+    .retire_fetch  (retire_fetch),
     .retire_tag    (retire_tag),
     .retire_region (retire_region),
     .mark_read_a   (mark_read_a),
@@ -290,13 +292,14 @@ module sunward_mru (
     .mark_seq_a           (mark_seq_a),
     .mark_seq_b           (mark_seq_b),
     .retire               (retire),
-    .retire_index         (retire_index),
+    .retire_fetch         (retire_fetch),
     .retire_tag           (retire_tag),
     .retire_region        (retire_region),
     .mesh_cpl_valid       (mesh_cpl_valid),
     .mesh_cpl_ready       (mesh_cpl_ready),
     .mesh_cpl_tag         (mesh_cpl_tag),
     .retire_seq           (retire_seq),
+    .retire_step          (retire_step),
     .retire_report_valid  (retire_report_valid),
     .retire_report_region (retire_report_region)
   );
@@ -446,11 +449,11 @@ module sunward_mru (
     .mesh_rgn_done_valid  (mesh_rgn_done_valid),
     .mesh_rgn_done_number (mesh_rgn_done_number),
     .resync_en            (resync_en),
-    .live_a               (merge_live_a),
-    .live_b               (merge_live_b),
+    .live_a               (live_a),
+    .live_b               (live_b),
     .sweep_busy           (sweep_busy),
     .head_seq             (head_seq),
-    .retire_seq           (retire_seq),
+    .retire_step          (retire_step),
     .retire_report_valid  (retire_report_valid),
     .retire_report_region (retire_report_region),
     .mark_report_valid    (mark_report_valid),
