@@ -377,7 +377,11 @@ Acknowledges
 received in order, and it is cumulative and inclusive. The port has no ready.
 ``pa_ack_valid`` high at a div2 edge is one acknowledge, so at most one arrives
 per div2 cycle. The specification's section Protocol gives the rule by which an
-acknowledge is taken. One that the rule rejects while the path is live is
+acknowledge is taken. The remote must answer every flit with its cumulative
+acknowledge, a repeat that it discards too, because the block resends lines
+after a retrain or a div2 reset and learns from those answers that the lines
+arrived. A repeat of the acknowledge already taken is ignored without an
+error. Any other acknowledge that the rule rejects while the path is live is
 ignored and sets ERROR.ACK_RANGE_A (ACK_RANGE_B), and one that arrives while
 the path is down or waiting to go live is ignored without an error.
 
@@ -397,7 +401,8 @@ bits [27:0] are reserved and ignored.
      - sent by the link layer when
    * - 0x1
      - PATH_UP
-     - the path is up and the remote's sequence restarts at 0
+     - the path is up, the remote's sequence restarts at 0, and every
+       acknowledge of the old numbering has arrived
    * - 0x2
      - PATH_DOWN
      - the path is lost

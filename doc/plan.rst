@@ -331,7 +331,8 @@ Sunward-MRU ports and registers, section Sideband) and the UP_WAIT condition.
      - request an allocation stall (``up_request_p``)
      - UP_WAIT
    * - UP_WAIT
-     - stall in force, distribution stages empty and MARK_p = HEAD
+     - 16 cycles in UP_WAIT, stall in force, distribution stages empty and
+       MARK_p = HEAD
      - ACK_p, ISSUE_p, SENT_p and BASE_p take HEAD
      - LIVE
    * - UP_WAIT
@@ -350,6 +351,10 @@ Sunward-MRU ports and registers, section Sideband) and the UP_WAIT condition.
      - RETRAIN_DONE
      - reads resume from ISSUE_p
      - LIVE
+   * - LIVE
+     - RETRAIN_DONE
+     - ISSUE_p takes ACK_p, reads go on
+     - LIVE
    * - LIVE, RETRAIN
      - PATH_DOWN
      - flit valid falls at the next div2 edge, acknowledges are ignored,
@@ -359,6 +364,12 @@ Sunward-MRU ports and registers, section Sideband) and the UP_WAIT condition.
      -
      - none
      - unchanged
+
+RETRAIN_START and RETRAIN_DONE are ignored in UP_WAIT. A retrain that starts
+while the path waits to go live ends with a RETRAIN_DONE in LIVE, and the
+rewind on that message resends any flit that the retraining link dropped. The
+16 cycles in UP_WAIT let the allocation stall take effect along the ingress
+and sequencer pipeline before the pointers are set.
 
 A path that goes live therefore starts at the head of the ring. Lines below
 HEAD are not sent on it, because its mark walker has already marked their
@@ -374,12 +385,16 @@ sent::
 
     0 < (G_ack + 1 - ACK_p) mod 2^16 <= (SENT_p - ACK_p) mod 2^16
 
-ACK_p then becomes G_ack + 1. An acknowledge that fails the rule in LIVE or
-RETRAIN is ignored and sets the path's ACK_RANGE error bit. In DOWN and UP_WAIT
+ACK_p then becomes G_ack + 1. The remote answers every flit with its
+cumulative acknowledge, a discarded repeat too, so a repeat of the current
+acknowledge (G_ack + 1 = ACK_p) is ignored without an error. Any other
+acknowledge that fails the rule in LIVE or RETRAIN is ignored and sets the
+path's ACK_RANGE error bit. In DOWN and UP_WAIT
 acknowledges are ignored and set no error bit, because stale acknowledges from
 before a reset or a loss are expected there. Because SENT_p counts from the
-moment the path went live, no acknowledge from before that moment can move the
-new ring (DR-4).
+moment the path went live, and the link layer sends PATH_UP only after every
+acknowledge of the old numbering has arrived, no acknowledge from before that
+moment can move the new ring (DR-4).
 
 Retrain
 -------

@@ -137,7 +137,9 @@ module mru_egress (
                   && mark_caught_up_q
                   && (written_q == head_q);
   assign leave     = path_live && msg_down;
-  assign rewind    = hold_q || (path_live && msg_retrain);
+  // A retrain that starts while the path waits to go live is not seen, so its
+  // RETRAIN_DONE in LIVE rewinds too, for flits the link dropped meanwhile.
+  assign rewind    = hold_q || (path_live && msg_retrain) || ((state_q == mru_pkg::STATE_LIVE) && msg_done);
 
   always_comb begin
     state_next = state_q;
@@ -263,7 +265,7 @@ module mru_egress (
     if (rst_core) begin
       ack_range_error <= 1'b0;
     end else begin
-      ack_range_error <= ack_check && !ack_in_range;
+      ack_range_error <= ack_check && !ack_in_range && (ack_gap_q != 16'd0);
     end
   end
 
