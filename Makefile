@@ -22,6 +22,7 @@ pnr_import: synth
 include tb/bench.mk
 include tools/tools.mk
 include scripts/check_floorplan.mk
+include scripts/checks.mk
 include model/murphi/model.mk
 
 # FUNCTION
