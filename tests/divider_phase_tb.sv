@@ -238,17 +238,20 @@ module divider_phase_tb;
 
   // FUNCTIONAL EDGE CHECK
   // Counted from edge s, the last that samples clk_div_sync high, clk_div2
-  // rises at s+3, s+5 and so on, and clk_div4 at s+5, s+9 and so on.
+  // rises at s+3, s+5 and so on, and clk_div4 at s+5, s+9 and so on. The
+  // count goes on through shift, where no root follows clk_core.
   function automatic void check_core_edge();
     int    offset;
+    bit    shifting;
     bit    expected [3];
     bit    rose [3];
     string summary;
 
     offset         = core_edges - sync_edge;
-    expected[CORE] = 1'b1;
-    expected[DIV2] = (offset >= 3) && (offset % 2 == 1);
-    expected[DIV4] = (offset >= 5) && (offset % 4 == 1);
+    shifting       = (scan_en === 1'b1);
+    expected[CORE] = !shifting;
+    expected[DIV2] = !shifting && (offset >= 3) && (offset % 2 == 1);
+    expected[DIV4] = !shifting && (offset >= 5) && (offset % 4 == 1);
 
     for (int index = 0; index < 3; index++) begin
       rose[index] = (rise_core_edge[index] == core_edges);
@@ -259,7 +262,11 @@ module divider_phase_tb;
       end
     end
 
-    if (expected[DIV2] || expected[DIV4] || rose[DIV2] || rose[DIV4]) begin
+    if (shifting) begin
+      report($sformatf("edge s+%0d", offset), core_rise_time,
+             rose[CORE] || rose[DIV2] || rose[DIV4] ? "a root rises with clk_core in shift"
+                                                    : "in shift, no root rises with clk_core");
+    end else if (expected[DIV2] || expected[DIV4] || rose[DIV2] || rose[DIV4]) begin
       if (rose[DIV2] && rose[DIV4]) begin
         summary = "clk_div2 and clk_div4 rise with clk_core";
       end else if (rose[DIV2]) begin
@@ -352,8 +359,12 @@ module divider_phase_tb;
     core_cycles(16);
 
     // SHIFT
+    // clk_core keeps running between scan_clk pulses, so the phase must move
+    // on in shift exactly as the neighbours' dividers do.
     change_scan_enable(1'b1, "scan_en rise");
     scan_cycles(3);
+    core_cycles(3);
+    scan_cycles(2);
     change_scan_enable(1'b0, "scan_en fall");
 
     // FUNCTIONAL AGAIN

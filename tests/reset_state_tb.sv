@@ -169,6 +169,10 @@ module reset_state_tb;
     end
   endfunction
 
+  // A stitched netlist drives each scan output from the last flop of its
+  // chain, which has no reset.
+  bit stitched = $test$plusargs("stitched");
+
   function automatic int sample_controls();
     unknown_now.delete();
     check_output("mesh_wr_ready", $isunknown(mesh_wr_ready));
@@ -183,7 +187,9 @@ module reset_state_tb;
     check_output("axi_bvalid", $isunknown(axi_bvalid));
     check_output("axi_arready", $isunknown(axi_arready));
     check_output("axi_rvalid", $isunknown(axi_rvalid));
-    check_output("scan_out", $isunknown(scan_out));
+    if (!stitched) begin
+      check_output("scan_out", $isunknown(scan_out));
+    end
     return unknown_now.size();
   endfunction
 
