@@ -7,12 +7,14 @@ FOUR_STATE_SECONDS = 60
 
 DIVIDER_PHASE_BENCH = tests/divider_phase_tb.sv
 DIVIDER_PHASE_BAD   = tests/cases/divider_counter_clock/mru_clock_reset.sv
+DIVIDER_HELD_BAD    = tests/cases/divider_held_in_shift/mru_clock_reset.sv
 RESET_STATE_BENCH   = tests/reset_state_tb.sv
 RESET_STATE_BAD     = tests/cases/control_output_unknown/mru_completion.sv
 
-.PHONY: four_state divider_phase divider_phase_bad reset_state reset_state_bad
+.PHONY: four_state divider_phase divider_phase_bad divider_held_bad reset_state reset_state_bad \
+        reset_state_netlist
 
-four_state: divider_phase divider_phase_bad reset_state reset_state_bad
+four_state: divider_phase divider_phase_bad divider_held_bad reset_state reset_state_bad
 
 # RUN AND VERDICT
 # $(call four_state_run,NAME,FILE LIST,BENCH): the log lands in the scratch folder.
@@ -54,8 +56,26 @@ divider_phase:
 divider_phase_bad:
 	$(call four_state_bad,divider_phase_bad,$(DIVIDER_PHASE_BENCH),$(DIVIDER_PHASE_BAD),DIVIDER PHASE)
 
+divider_held_bad:
+	$(call four_state_bad,divider_held_bad,$(DIVIDER_PHASE_BENCH),$(DIVIDER_HELD_BAD),DIVIDER PHASE)
+
 reset_state:
 	$(call four_state_pass,reset_state,$(RESET_STATE_BENCH),RESET STATE)
 
 reset_state_bad:
 	$(call four_state_bad,reset_state_bad,$(RESET_STATE_BENCH),$(RESET_STATE_BAD),RESET STATE)
+
+# The layout's netlist runs with the kit's cell models. Its scan outputs follow
+# the last flop of each chain, which needs no reset, so +stitched leaves them out.
+reset_state_netlist: check_cell_models
+	@test -f $(CHECK_NETLIST) || { echo "reset_state_netlist: missing $(CHECK_NETLIST)"; exit 1; }
+	@mkdir -p $(FOUR_STATE_DIR)
+	@timeout $(FOUR_STATE_SECONDS) $(FOUR_STATE_SIM) $(FOUR_STATE_FLAGS) -nospecify $(CHECK_CELL_MODELS) \
+	  tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v $(CHECK_NETLIST) $(RESET_STATE_BENCH) \
+	  --top reset_state_tb +stitched > $(FOUR_STATE_DIR)/reset_state_netlist.log 2>&1; status=$$?; \
+	cat $(FOUR_STATE_DIR)/reset_state_netlist.log; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(FOUR_STATE_DIR)/reset_state_netlist.log)" = "RESET STATE PASS" ]; then \
+	  echo "reset_state_netlist: passed on $(CHECK_NETLIST)"; \
+	else \
+	  echo "reset_state_netlist: failed on $(CHECK_NETLIST), exit $$status"; exit 1; \
+	fi

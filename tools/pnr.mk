@@ -39,7 +39,7 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: pnr_import floorplan place cts_trial picture
+.PHONY: pnr_import floorplan place cts_trial cts_views picture
 
 # STAGES
 
@@ -74,6 +74,12 @@ cts_trial: place
 	  cat $(PNR_ROOT)/flow/cts_trial.tcl $(PNR_ROOT)/flow/cts_finish.tcl,\
 	  $(PNR_RESULTS)/4_cts.odb,\
 	  $(PNR_ORFS) do-cts)
+
+# The own checks read the trial tree as DEF and Verilog.
+cts_views: cts_trial
+	$(call pnr_stage,cts_views,cts_trial,cat $(PNR_ROOT)/scripts/write_views.tcl,$(PNR_RESULTS)/4_cts.v,\
+	  ODB_FILE=$(PNR_RESULTS)/4_cts.odb DEF_FILE=$(PNR_RESULTS)/4_cts.def VERILOG_FILE=$(PNR_RESULTS)/4_cts.v \
+	    $(LAYPNR) -exit $(PNR_ROOT)/scripts/write_views.tcl > $(PNR_LOGS)/4_views.log)
 
 picture: place
 	$(call pnr_stage,picture,place,cat $(PNR_ROOT)/flow/picture.tcl,$(PNR_REPORTS)/place.png,\
