@@ -156,6 +156,7 @@ package mru_ref_model;
     longint      loss_from[2];
     longint      loss_cycle[2];
     bit          loss_open[2];
+    longint      up_cycle[2];             // the path's last PATH_UP was taken here
 
     function new();
       window_base = '0;
@@ -311,6 +312,7 @@ package mru_ref_model;
       state[p] = next_state(previous, code);
       if (state[p] != previous) state_cycle[p] = cycle;
       if (previous == STATE_DOWN && state[p] == STATE_UP_WAIT) begin
+        up_cycle[p] = cycle;
         base_known[p] = 0;
         base_low[p] = head;
         ack_restart(p, head);
@@ -342,7 +344,8 @@ package mru_ref_model;
     endfunction
 
     // Lines of a lost path up to its return, or up to now, have their regions marked. A log clear wipes
-    // the marks made before it began, and holds later ones until it ends.
+    // the marks made before it began, and holds later ones until it ends. The bench learns of the return
+    // late, and a region streamed after the path-up message was already found with every mark made.
     function void close_loss(int p, longint upto, longint cycle);
       if (!loss_open[p]) return;
       loss_open[p] = 0;
@@ -356,6 +359,7 @@ package mru_ref_model;
           continue;
         end
         if (line_accept[n] < clear_start + 4) continue;
+        if (stream_cycle.exists(region) && stream_cycle[region] > up_cycle[p]) continue;
         if (!need_stream_after.exists(region) || need_stream_after[region] < loss_cycle[p])
           need_stream_after[region] = loss_cycle[p];
       end

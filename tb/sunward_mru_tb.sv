@@ -295,6 +295,8 @@ module sunward_mru_tb;
   int          region_plan_second = -1;
 
   int          mesh_budget = -1;           // lines left to send, or -1 for no limit
+  bit          mesh_in_order = 1'b0;       // regions taken from the list in turn
+  int          mesh_order_next = 0;
 
   // Region numbers that reach every log bank and the high region bits.
   function automatic int region_at(int bank, int high, int low);
@@ -309,6 +311,9 @@ module sunward_mru_tb;
     if (region_plan_first >= 0) begin
       region = (region_plan_count > 0) ? region_plan_first : region_plan_second;
       if (region_plan_count > 0) region_plan_count--;
+    end else if (mesh_regions.size() > 0 && mesh_in_order) begin
+      region = mesh_regions[mesh_order_next % mesh_regions.size()];
+      mesh_order_next++;
     end else if (mesh_regions.size() > 0) begin
       region = mesh_regions[$urandom_range(mesh_regions.size() - 1)];
     end else begin
@@ -974,6 +979,35 @@ module sunward_mru_tb;
     end
   endtask
 
+  task automatic send_lines(int regions [$], int count);
+    mesh_regions = regions;
+    mesh_budget = count;
+    mesh_on = 1'b1;
+    while (mesh_budget != 0 || mesh_beat != 0 || mesh_wr_valid) @(tick);
+    mesh_on = 1'b0;
+    mesh_budget = -1;
+  endtask
+
+  function automatic void send_done(int region);
+    done_due.push_back(cycle + 1);
+    done_region.push_back(region);
+  endfunction
+
+  // Waits for a table of held copies, or takes what is held once none has come for a while.
+  task automatic take_held(ref int batch [$]);
+    int guard;
+    int count;
+    batch.delete();
+    guard = 0;
+    count = held_regions.size();
+    while (held_regions.size() < RESYNC_TABLE && guard < 7000) begin
+      @(tick);
+      guard = (held_regions.size() == count) ? guard + 1 : 0;
+      count = held_regions.size();
+    end
+    while (held_regions.size() > 0 && batch.size() < RESYNC_TABLE) batch.push_back(held_regions.pop_front());
+  endtask
+
   // Regions of the lines that a lost path misses are marked.
   task automatic mark_regions(int p, int regions [$], int lines);
     longint start;
@@ -1238,6 +1272,8 @@ module sunward_mru_tb;
     logic [31:0] data;
     longint start;
     int guard;
+    int stale [$];
+    int fresh [$];
     reg_write(OFFSET_WINDOW_BASE, 32'h0012_3450);
     mesh_window = 22'h12_3450;
     mesh_regions = '{1, 2, 3};
@@ -1305,6 +1341,37 @@ module sunward_mru_tb;
     resync_converge(20000);
     reg_write(OFFSET_CTRL, 32'h0);
 
+    // log clears while a lost path marks the first word of each bank, over older marks in those words
+    for (int b = 0; b < 8; b++) stale.push_back(region_at(b, 0, 40 + b));
+    for (int b = 0; b < 16; b++) fresh.push_back(region_at(b % 8, 0, b));
+    for (int parity = 0; parity < 2; parity++) begin
+      mesh_in_order = 1'b1;
+      mesh_order_next = 0;
+      mesh_on = 1'b1;
+      mark_regions(1, stale, 40);
+      path_up(1);
+      wait_idle_mesh();
+      wait_completions(5000);
+      wait_cycles(40);
+      mesh_regions = fresh;
+      mesh_order_next = 0;
+      path_down(0);
+      while ((cycle - sync_cycle) % 2 != parity) @(tick);
+      mesh_on = 1'b1;
+      wait_cycles(40);
+      reg_write(OFFSET_LOG_CMD, 32'h1);
+      wait_sweep();
+      model.log_cleared(axi_write_accepted);
+      wait_cycles(40);
+      path_up(0);
+      mesh_regions = '{204};
+      wait_cycles(300);
+      reg_write(OFFSET_CTRL, 32'h1);
+      resync_converge(20000);
+      reg_write(OFFSET_CTRL, 32'h0);
+    end
+    mesh_in_order = 1'b0;
+
     // both paths lost: each line completes once its region is marked
     mesh_regions = '{80, 81};
     path_down(0);
@@ -1322,10 +1389,66 @@ module sunward_mru_tb;
     drain_and_pass();
   endtask
 
+  // Every held copy gets one write and then its done, so the write retires while its entry waits.
+  // The order turns with each batch, which moves every entry's done across the head positions, and
+  // the writes fill consecutive tracker entries for more than a ring.
+  task automatic write_into_copies(int first_word, int bit_index);
+    int supply [$];
+    bit in_supply [int];
+    bit written [int];
+    int batch [$];
+    int count;
+    int turn;
+    int region;
+    for (int i = 0; i < DEPTH + RESYNC_TABLE; i++) begin
+      supply.push_back(((first_word + i) << 6) | bit_index);
+      in_supply[supply[i]] = 1'b1;
+    end
+    reg_write(OFFSET_CTRL, 32'h0);
+    mesh_in_order = 1'b1;
+    mesh_order_next = 0;
+    mesh_on = 1'b1;
+    mark_regions(1, supply, supply.size() + 20);
+    mesh_in_order = 1'b0;
+    path_up(1);
+    wait_idle_mesh();
+    wait_completions(5000);
+    remotes[0].ack_delay = 40;
+    remotes[1].ack_delay = 40;
+    copy_hold = 1'b1;
+    reg_write(OFFSET_CTRL, 32'h1);
+    count = 0;
+    turn = 0;
+    while (count < supply.size()) begin
+      take_held(batch);
+      if (batch.size() == 0) fail($sformatf("%0d of %0d dirty regions were offered", count, supply.size()));
+      for (int i = 0; i < batch.size(); i++) begin
+        region = batch[(i + turn) % batch.size()];
+        if (!written.exists(region)) begin
+          written[region] = 1'b1;
+          if (in_supply.exists(region)) count++;
+          send_lines('{region}, 1);
+          wait_cycles(8);
+        end
+        send_done(region);
+        wait_cycles(2);
+      end
+      turn++;
+    end
+    copy_hold = 1'b0;
+    release_copies();
+    remotes[0].ack_delay = 4;
+    remotes[1].ack_delay = 4;
+    resync_converge(30000);
+  endtask
+
   task automatic run_resync();
     logic [31:0] data;
     int          kept;
     int          in_flight [$];
+    int          full_words [$];
+    int          copied [$];
+    int          marked [$];
     in_flight = '{region_at(0, 64, 20), region_at(1, 65, 21), region_at(2, 66, 22), region_at(3, 67, 23),
                   region_at(4, 68, 24), region_at(5, 69, 25), region_at(6, 70, 26), region_at(7, 71, 27)};
     mesh_regions = '{5, 6};
@@ -1436,6 +1559,59 @@ module sunward_mru_tb;
       reg_expect(OFFSET_STATUS, 32'h0000_0F00, kept << 8, "copy entries kept until the writes before their dones retire");
     mesh_budget = -1;
     mesh_regions = '{229};
+    resync_converge(30000);
+
+    // every bit of a log word, in a bank of each row, through every table entry
+    reg_write(OFFSET_CTRL, 32'h0);
+    full_words.delete();
+    for (int b = 0; b < 64; b++) begin
+      full_words.push_back(region_at(1, 77, b));
+      full_words.push_back(region_at(6, 141, b));
+    end
+    mesh_in_order = 1'b1;
+    mesh_order_next = 0;
+    mesh_on = 1'b1;
+    mark_regions(1, full_words, 2 * full_words.size());
+    mesh_in_order = 1'b0;
+    path_up(1);
+    mesh_regions = '{231};
+    rgn_percent = 70;
+    copy_delay = 20;
+    reg_write(OFFSET_CTRL, 32'h1);
+    resync_converge(30000);
+    rgn_percent = 100;
+    copy_delay = 40;
+
+    // writes into held copies, through every table entry and every tracker entry
+    write_into_copies(1024, 0);
+    write_into_copies(1300, 63);
+
+    // a path lost while eight copies are held, its marks sharing their banks and words with the clears
+    reg_write(OFFSET_CTRL, 32'h0);
+    copied.delete();
+    for (int b = 0; b < 8; b++) copied.push_back(region_at(b, 90, 9));
+    mesh_on = 1'b1;
+    mark_regions(1, copied, 60);
+    path_up(1);
+    mesh_regions = '{232};
+    copy_hold = 1'b1;
+    reg_write(OFFSET_CTRL, 32'h1);
+    foreach (copied[i]) wait_held(copied[i]);
+    marked.delete();
+    for (int b = 0; b < 8; b++) marked.push_back(region_at(b, 90, 10 + b));
+    for (int b = 0; b < 8; b++) marked.push_back(region_at(b, 100, 20 + b));
+    mesh_in_order = 1'b1;
+    mesh_order_next = 0;
+    mesh_regions = marked;
+    path_down(1);
+    wait_cycles(30);
+    copy_hold = 1'b0;
+    release_copies();
+    wait_cycles(200);
+    mesh_in_order = 1'b0;
+    path_up(1);
+    mesh_regions = '{233};
+    wait_cycles(300);
     resync_converge(30000);
 
     // a done for a region outside the table
@@ -1808,7 +1984,7 @@ module sunward_mru_tb;
     longint limit;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    limit = (name == "wrap") ? 200000 : (name == "resync") ? 120000 : 80000;
+    limit = (name == "wrap") ? 200000 : (name == "resync") ? 250000 : 80000;
     #1;
     #(real'(limit) * period_ns);
     fail($sformatf("watchdog: the run did not finish in %0d cycles", limit));
