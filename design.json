@@ -63,7 +63,8 @@
       "+test=path_up",
       "+test=resets",
       "+test=wrap",
-      "+test=registers"
+      "+test=registers",
+      "+test=reset_message"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1820,6 +1820,50 @@ module sunward_mru_tb;
     drain_and_pass();
   endtask
 
+  // A message taken at the div4 edge just after the core reset pin falls is lost with the path state,
+  // so both paths stay down until a path-up message sent after the reset.
+  task automatic run_reset_message();
+    logic [31:0] status;
+    longint      start;
+    mesh_regions = '{42, 43};
+    mesh_on = 1'b1;
+    for (int p = 0; p < 2; p++) begin
+      wait_cycles(300);
+      while (!div4_at(cycle)) @(tick);
+      sb_queue[p].push_back({CODE_PATH_UP, 28'($urandom)});
+      wait_cycles(4);
+      reset_drive[CORE] = 1'b0;
+      wait_cycles(20);
+      if (sb_busy[p]) fail($sformatf("path %s sideband message not taken as the core reset began", p ? "B" : "A"));
+      reset_drive[CORE] = 1'b1;
+      wait_cycles(1);
+      model.core_reset(cycle);
+      mesh_restart = 1'b1;
+      mesh_window = '0;
+      resync_enabled = 1'b0;
+      for (int q = 0; q < 2; q++) begin
+        remotes[q].stale = 1'b1;
+        remotes[q].ack_hold = 1'b0;
+        down_message[q] = -1;
+      end
+      start = cycle;
+      while (model.head == 0) begin
+        @(tick);
+        if (cycle - start > SWEEP_CYCLES + 40) fail("no write taken after the core reset and its sweep");
+      end
+      for (int i = 0; i < 8; i++) begin
+        reg_read(OFFSET_STATUS, status);
+        if (status[3:0] !== 4'h0)
+          fail($sformatf("path %s left DOWN after a core reset on a message taken before it: STATUS %08h",
+                         p ? "B" : "A", status));
+        wait_cycles(20);
+      end
+      path_up(0);
+      path_up(1);
+    end
+    drain_and_pass();
+  endtask
+
   task automatic run_wrap();
     longint start;
     mesh_regions = '{50, 51};
@@ -2009,6 +2053,7 @@ module sunward_mru_tb;
       "path_up":      begin bring_up(1, 0, 1); run_path_up(); end
       "resets":       begin bring_up(1, 1, 1); run_resets(); end
       "wrap":         begin bring_up(1, 1, 1); run_wrap(); end
+      "reset_message": begin bring_up(1, 1, 1); run_reset_message(); end
       "registers":    begin bring_up(0, 0, 0); run_registers(); end
       default:        fail($sformatf("unknown test %s", test));
     endcase
