@@ -24,6 +24,7 @@ module mru_sideband_rx (
 
   logic       accept;
   logic       held_q;          // message accepted and not yet taken by the core
+  logic       drop_q;          // core reset not yet seen by a div4 edge
   logic       core_closed_q;   // core reset within two core cycles of the last div4 edge
   logic [3:0] msg_code_q;
   logic       after_edge_q;    // first core cycle after a div4 edge
@@ -33,16 +34,26 @@ module mru_sideband_rx (
 
   // DIV4 PORT
   // A message stays in the message register until the core has taken it, and ready is low
-  // meanwhile. Neither a core nor a div4 reset empties the register, so a message accepted
-  // before either reaches the path state once the core is out of reset. Only a reset of all
-  // three domains at once empties it, as at power-up. That term takes the early div4 view,
-  // because at power-up the core reset may already have ended at the first div4 edge that
-  // sees the functional div4 reset.
+  // meanwhile. A div4 reset does not empty the register, so a message accepted before it
+  // reaches the path state. A core reset discards the path state, and a message that the
+  // core has not taken goes with it: the drop flag holds the reset until a div4 edge has
+  // seen it, however short the reset. A reset of all three domains at once also empties
+  // the register, as at power-up. That term takes the early div4 view, because at power-up
+  // the core reset may already have ended at the first div4 edge that sees the functional
+  // div4 reset.
   assign sb_ready = !held_q && !core_closed_q && !rst_div4;
   assign accept   = sb_valid && sb_ready;
 
+  always_ff @(posedge core_clk) begin
+    if (rst_core) begin
+      drop_q <= 1'b1;
+    end else if (div4_edge_next) begin
+      drop_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge div4_clk) begin
-    if (rst_div4_next && rst_div2 && rst_core) begin
+    if ((rst_div4_next && rst_div2 && rst_core) || drop_q) begin
       held_q <= 1'b0;
     end else if (accept) begin
       held_q <= 1'b1;
