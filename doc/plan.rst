@@ -1032,17 +1032,67 @@ are these.
    * - ``+test=path_loss``
      - a path lost with ``ready`` held low
    * - ``+test=retrain``
-     - retrains with late acknowledges
+     - retrains with late acknowledges, and RETRAIN_DONE on a live path
    * - ``+test=loss_regions``
-     - a retrain followed by a loss, the backlog spread over two regions
+     - a retrain followed by a loss, the backlog spread over two regions, and
+       both paths lost with their backlogs in one log word while a clear of
+       that word is in flight
    * - ``+test=resync``
      - a path lost during a copy, and writes to a region being copied
    * - ``+test=resets``
-     - each reset alone in mid-traffic, stale acknowledges, an access in the
-       first cycle after each reset
+     - each reset alone in mid-traffic, stale acknowledges, a div2 reset with
+       the last acknowledges in flight and no traffic after it, an access in
+       the first cycle after each reset
    * - ``+test=wrap``
      - traffic across the 16-bit sequence wrap
    * - ``+test=registers``
-     - every register, unmapped offsets and writes while traffic runs
+     - every register, unmapped offsets, writes while traffic runs, a repeat
+       of the last acknowledge and one further behind
    * - ``+test=path_up``
-     - a path that rejoins while the other carries on
+     - a path that rejoins while the other carries on, and a retrain that
+       starts while the path waits to go live and ends after it is live
+   * - ``+test=reset_message``
+     - a sideband message taken as a core reset begins, which the reset drops
+
+The remote model answers every flit with its cumulative acknowledge, a repeat
+that it discards too, and the link layer model sends PATH_UP to a lost path
+only once every acknowledge of the old numbering has arrived. Acknowledges held
+back at a loss count as lost with the link.
+
+The decisions of the protocol model are directed checks in three runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - check
+   * - retrain that starts in UP_WAIT
+     - ``path_up``
+     - RETRAIN_START reaches path B in UP_WAIT, and the link drops every flit
+       until RETRAIN_DONE, which arrives after B is live. Every line must be
+       resent, acknowledged and completed within 3,000 cycles.
+   * - acknowledges lost in a div2 reset
+     - ``resets``
+     - Both remotes hold their last acknowledges when a div2 reset begins, and
+       the reset drops them. With no later traffic, the repeats after the
+       reissue must complete every line within 3,000 cycles and set no
+       ACK_RANGE bit.
+   * - both paths lost during a clear of their log word
+     - ``loss_regions``
+     - Both paths are lost with backlogs in two regions of one log word while
+       the copy of a third region of that word completes, at six offsets
+       between the done and the losses, and in three of them the third region
+       is written too. Every line must complete while both paths are down, and
+       every region must be marked and streamed.
+
+In ``registers``, with every line acknowledged, a repeat of the last
+acknowledge (G_ack + 1 = ACK_p) must leave ERROR clear and the pointers where
+they are, and one further behind must set ACK_RANGE.
+
+The first check fails when RETRAIN_DONE in LIVE leaves ISSUE_p where it is
+(1,083 of 1,167 writes complete), and the second and the ``registers`` check
+fail when a repeated acknowledge sets ACK_RANGE. Both were tried on an edited
+copy of the egress with seed 1. The third was not run against a faulty design.
+In its third turn the clear of the word is taken between marks of both walkers
+to the same word.

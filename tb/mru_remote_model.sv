@@ -83,8 +83,7 @@ package mru_remote_model;
           if (in_order_run >= 3) rewind_allowed = 0;
         end
         if (cycle >= window_from && cycle < window_to) window_count++;
-        ack_due.push_back(cycle + ack_delay);
-        ack_value.push_back(expected);
+        answer(cycle);
         return 1;
       end
       if (ahead < 0) begin
@@ -92,11 +91,25 @@ package mru_remote_model;
         if (!rewind_allowed)
           error = $sformatf("%s took sequence %0d again after %0d with no retrain", name, seq,
                             expected[15:0] - 16'd1);
+        answer(cycle);
         return 0;
       end
       if (!gap_allowed)
         error = $sformatf("%s got sequence %0d, expected %0d: a line was skipped", name, seq, expected[15:0]);
+      answer(cycle);
       return 0;
+    endfunction
+
+    // A discarded flit is answered with the cumulative acknowledge, as a taken one is.
+    function void answer(longint cycle);
+      ack_due.push_back(cycle + ack_delay);
+      ack_value.push_back(expected);
+    endfunction
+
+    // Acknowledges on the link when the adapter is reset are lost.
+    function void drop_acks();
+      ack_due.delete();
+      ack_value.delete();
     endfunction
 
     // The cumulative acknowledge to put on the pins at a div2 edge, if one is due.

@@ -620,7 +620,6 @@ module sunward_mru_tb;
   longint      sb_offered [2] = '{0, 0};       // first edge of the offer since the port was last seen not ready
   int          sb_count [2] = '{0, 0};
   logic [31:0] error_expected = '0;
-  logic [31:0] error_maybe = '0;
 
   function automatic void handle_message(int p, logic [3:0] code, longint k);
     path_state_e previous;
@@ -641,7 +640,15 @@ module sunward_mru_tb;
     end
     if (previous == STATE_UP_WAIT && next == STATE_DOWN) down_message[p] = sb_offered[p];
     if (code == CODE_RETRAIN_START && is_live(previous)) remotes[p].rewind();
-    if (previous == STATE_RETRAIN && next == STATE_LIVE) remotes[p].retrain_done();
+    if (code == CODE_RETRAIN_DONE && is_live(previous)) remotes[p].retrain_done();
+  endfunction
+
+  // The link layer sends PATH_UP to a lost path only once every acknowledge of the old numbering has
+  // arrived. Acknowledges held back at the loss are lost with the link.
+  function automatic bit message_may_go(int p);
+    if (sb_queue[p][0][31:28] != CODE_PATH_UP || model.state[p] != STATE_DOWN) return 1'b1;
+    if (remotes[p].ack_hold) remotes[p].drop_acks();
+    return !remotes[p].acks_pending() && !next_ack_valid[p] && !ack_valid[p];
   endfunction
 
   function automatic void sideband_agent(int p, longint k);
@@ -653,7 +660,7 @@ module sunward_mru_tb;
       sb_count[p]++;
       sb_busy[p] = 1'b0;
     end
-    if (!sb_busy[p] && sb_queue[p].size() > 0) begin
+    if (!sb_busy[p] && sb_queue[p].size() > 0 && message_may_go(p)) begin
       next_sb_data[p] = sb_queue[p].pop_front();
       sb_busy[p] = 1'b1;
       sb_offered[p] = k + 1;
@@ -1067,7 +1074,7 @@ module sunward_mru_tb;
     end
     reg_expect(OFFSET_OCCUPANCY, 32'h1FF, 32'h0, "occupancy after drain");
     reg_read(OFFSET_ERROR, data);
-    if ((data & ~error_maybe & ERROR_MASK) !== (error_expected & ~error_maybe & ERROR_MASK))
+    if ((data & ERROR_MASK) !== (error_expected & ERROR_MASK))
       fail($sformatf("ERROR reads %08h, expected %08h", data, error_expected));
     wait_cycles(4);
     $display("BENCH PASS");
@@ -1166,7 +1173,6 @@ module sunward_mru_tb;
       wait_cycles(8);
       forced_ack[p] = int'(earlier[15:0]) + 5;
       wait_cycles(8);
-      error_maybe[p ? BIT_ACK_RANGE_B : BIT_ACK_RANGE_A] = 1'b1;
       reg_read(p ? OFFSET_PATH_B : OFFSET_PATH_A, later);
       if (later[15:0] !== earlier[15:0])
         fail($sformatf("path %s took an acknowledge while down: %08h then %08h", p ? "B" : "A", earlier, later));
@@ -1274,6 +1280,8 @@ module sunward_mru_tb;
     int guard;
     int stale [$];
     int fresh [$];
+    int cleared;
+    int backlog [$];
     reg_write(OFFSET_WINDOW_BASE, 32'h0012_3450);
     mesh_window = 22'h12_3450;
     mesh_regions = '{1, 2, 3};
@@ -1386,6 +1394,52 @@ module sunward_mru_tb;
     wait_cycles(800);
     reg_write(OFFSET_CTRL, 32'h1);
     resync_converge(20000);
+
+    // both paths lost with backlogs in one log word while a clear of that word is in flight
+    // The copy's done goes out 0, 8 or 16 cycles before the losses in the first three turns and as
+    // long after them in the last three. Odd turns also write the copied region.
+    for (int turn = 0; turn < 6; turn++) begin
+      cleared = region_at(5, 60 + turn, 0);
+      backlog = '{region_at(5, 60 + turn, 1), region_at(5, 60 + turn, 2)};
+      if (turn % 2) backlog.push_back(cleared);
+      reg_write(OFFSET_CTRL, 32'h0);
+      mark_regions(1, '{cleared}, 40);
+      path_up(1);
+      mesh_regions = '{212};
+      copy_hold = 1'b1;
+      reg_write(OFFSET_CTRL, 32'h1);
+      wait_held(cleared);
+      mesh_in_order = 1'b1;
+      mesh_order_next = 0;
+      mesh_regions = backlog;
+      remotes[0].ack_hold = 1'b1;
+      remotes[1].ack_hold = 1'b1;
+      wait_cycles(24);
+      if (turn < 3) begin
+        copy_hold = 1'b0;
+        release_copies();
+        wait_cycles(8 * turn);
+      end
+      sb_queue[0].push_back({CODE_PATH_DOWN, 28'($urandom)});
+      sb_queue[1].push_back({CODE_PATH_DOWN, 28'($urandom)});
+      if (turn >= 3) begin
+        wait_cycles(8 * (turn - 3));
+        copy_hold = 1'b0;
+        release_copies();
+      end
+      wait_state(0, STATE_DOWN, "did not go down");
+      wait_state(1, STATE_DOWN, "did not go down");
+      start = model.completed;
+      wait_cycles(600);
+      if (model.completed < start + 100)
+        fail("writes stopped completing with both paths lost during a clear of their word");
+      mesh_in_order = 1'b0;
+      path_up(0);
+      path_up(1);
+      mesh_regions = '{213};
+      wait_cycles(300);
+      resync_converge(20000);
+    end
     drain_and_pass();
   endtask
 
@@ -1625,6 +1679,7 @@ module sunward_mru_tb;
 
   task automatic run_path_up();
     longint start;
+    int     count;
     mesh_regions = '{30, 31};
     mesh_percent = 80;
     cpl_percent = 70;
@@ -1657,6 +1712,32 @@ module sunward_mru_tb;
     wait_cycles(300);
     if (model.head < start + 50) fail("writes stalled after a loss during UP_WAIT");
     path_up(1);
+    wait_cycles(300);
+
+    // a retrain that starts while the path waits to go live and ends after it went live
+    path_down(1);
+    wait_cycles(100);
+    count = sb_count[1];
+    sb_queue[1].push_back({CODE_PATH_UP, 28'($urandom)});
+    sb_queue[1].push_back({CODE_RETRAIN_START, 28'($urandom)});
+    while (sb_count[1] == count) @(tick);
+    remotes[1].link_errors();
+    start = cycle;
+    while (sb_count[1] == count + 1) begin
+      @(tick);
+      if (cycle - start > 12) fail("path B retrain message not taken while the path waits to go live");
+    end
+    path_live(1);
+    wait_cycles(200);
+    if (remotes[1].expected != 0) fail("path B remote took a flit while its link retrains");
+    wait_idle_mesh();
+    wait_cycles(60);
+    send_message(1, CODE_RETRAIN_DONE);
+    wait_completions(3000);
+    if (model.base[1] + remotes[1].expected != model.head)
+      fail($sformatf("path B delivered %0d of %0d lines after the retrain", remotes[1].expected,
+                     model.head - model.base[1]));
+    mesh_on = 1'b1;
     wait_cycles(300);
 
     mesh_regions = '{230};
@@ -1759,6 +1840,31 @@ module sunward_mru_tb;
       fail("AXI4-Lite read was not taken promptly after a div2 reset");
     wait_cycles(400);
 
+    // div2 reset with the last acknowledges in flight and no traffic after it
+    for (int p = 0; p < 2; p++) remotes[p].ack_delay = 40;
+    wait_idle_mesh();
+    guard = 0;
+    while (model.base[0] + remotes[0].expected < model.head || model.base[1] + remotes[1].expected < model.head) begin
+      @(tick);
+      if (++guard > 2000) fail("the last lines never reached both remotes");
+    end
+    if (!remotes[0].acks_pending() || !remotes[1].acks_pending())
+      fail("no acknowledge in flight at the div2 reset");
+    reset_drive[DIV2] = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      remotes[p].drop_acks();
+      remotes[p].rewind();
+    end
+    wait_cycles(24);
+    reset_drive[DIV2] = 1'b1;
+    wait_completions(3000);
+    reg_read(OFFSET_ERROR, data);
+    if (data[BIT_ACK_RANGE_A] || data[BIT_ACK_RANGE_B])
+      fail($sformatf("ERROR reads %08h after the repeats that follow a div2 reset", data));
+    for (int p = 0; p < 2; p++) remotes[p].ack_delay = 4;
+    mesh_on = 1'b1;
+    wait_cycles(300);
+
     // core reset alone, with acknowledges of the old numbering still arriving after it
     remotes[0].ack_delay = round_trip_cycles();
     wait_cycles(700);
@@ -1797,8 +1903,6 @@ module sunward_mru_tb;
     reg_expect(OFFSET_PATH_B, 32'h0000_FFFF, 32'h0, "stale acknowledges after a core reset");
     reg_read(OFFSET_ERROR, data);
     if (data[BIT_RGN_DONE]) fail("a done during a core reset was not dropped");
-    error_maybe[BIT_ACK_RANGE_A] = 1'b1;
-    error_maybe[BIT_ACK_RANGE_B] = 1'b1;
     remotes[0].ack_delay = 4;
     path_up(0);
     path_up(1);
@@ -2012,13 +2116,22 @@ module sunward_mru_tb;
     reg_write(OFFSET_CTRL, 32'h1);
     resync_converge(20000);
 
-    // acknowledges behind the acknowledge pointer are out of range too
+    // a repeat of the last acknowledge is ignored, and one further behind is out of range
+    wait_idle_mesh();
+    wait_completions(5000);
+    wait_cycles(20);
+    reg_expect(OFFSET_ERROR, ERROR_MASK, 32'h0, "ERROR before the repeated acknowledges");
+    for (int p = 0; p < 2; p++) forced_ack[p] = int'(16'(remotes[p].expected - 1)) & 32'hFFFF;
+    wait_cycles(20);
+    reg_expect(OFFSET_ERROR, ERROR_MASK, 32'h0, "repeated acknowledges");
     for (int p = 0; p < 2; p++) begin
       forced_ack[p] = int'(16'(remotes[p].expected - (p ? 2 : 2000))) & 32'hFFFF;
       error_expected[p ? BIT_ACK_RANGE_B : BIT_ACK_RANGE_A] = 1'b1;
     end
     wait_cycles(20);
     reg_expect(OFFSET_ERROR, ERROR_MASK, 32'h6, "acknowledges behind the pointer");
+    reg_expect(OFFSET_PATH_A, 32'h0000_FFFF, 32'(16'(remotes[0].expected)), "path A pointer after old acknowledges");
+    reg_expect(OFFSET_PATH_B, 32'h0000_FFFF, 32'(16'(remotes[1].expected)), "path B pointer after old acknowledges");
     drain_and_pass();
   endtask
 
@@ -2028,7 +2141,7 @@ module sunward_mru_tb;
     longint limit;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    limit = (name == "wrap") ? 200000 : (name == "resync") ? 250000 : 80000;
+    limit = (name == "wrap" || name == "loss_regions") ? 200000 : (name == "resync") ? 250000 : 80000;
     #1;
     #(real'(limit) * period_ns);
     fail($sformatf("watchdog: the run did not finish in %0d cycles", limit));
