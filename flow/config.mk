@@ -29,7 +29,9 @@ export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL        = $(FLOW_DIR)/footprint.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
-export MACRO_ROWS_HALO_X    = 0
+# Rows stop two sites short of each macro, so that the rails on M1 and M2
+# keep their spacing to the macros' obstructions.
+export MACRO_ROWS_HALO_X    = 0.108
 export MACRO_ROWS_HALO_Y    = 0.27
 export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 
@@ -41,12 +43,35 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
 # CLOCK TREE
+# The constraints are read again once the tree is built, because the port
+# budgets follow it, and setup and hold are repaired then at both corners.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_DIR)/cts_trial.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_wires.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export PROJECT_SDC           := $(SDC_FILE)
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
+
+# GLOBAL ROUTE
+# Repair runs again on global-route parasitics, with the margins of the
+# clock tree stage.
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_finish.tcl
+
+# DETAILED ROUTE
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# FINISH
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_finish.tcl
+
+# VIEWS
+# The hand-off timing views are written one corner a session, so a typical
+# corner joins the two that the layout is repaired at.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)

@@ -79,6 +79,17 @@ foreach pass {1 2} {
   }
 }
 detailed_placement
+
+# REPAIR ON THE TREE
+# Port budgets count from the mean arrival at the registers, so the
+# constraints are read again on the built tree before setup and hold are
+# repaired at both corners.
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
 estimate_parasitics -placement
 
 # REPORT
@@ -116,3 +127,6 @@ foreach entry $lead_report {
                   [expr {$registers - $clock}] $levels]
 }
 close $report
+
+source [file join [file dirname [info script]] stage_report.tcl]
+stage_summary 4_cts

@@ -84,13 +84,16 @@ if {$field_end + $b_shift > $width - 8.0} {
 foreach name $replay_a x [lrange $column_x 0 3] orientation {R0 MY R0 MY} {
   place $name $x $a_y $orientation
 }
-foreach name $header_a y [list $a_y [expr {$a_y + 42.0}]] {
+# The stacked header banks keep two rows apart, because a wire to the top
+# pin of the lower bank otherwise breaks its spacing to the upper bank.
+set stack_gap 0.54
+foreach name $header_a y [list $a_y [expr {$a_y + 42.0 + $stack_gap}]] {
   place $name [lindex $column_x 4] $y R0
 }
 foreach name $replay_b x [lrange $column_x 0 3] orientation {MX R180 MX R180} {
   place $name [expr {$x + $b_shift}] $b_y $orientation
 }
-foreach name $header_b y [list [expr {$b_y + 42.0}] $b_y] {
+foreach name $header_b y [list [expr {$b_y + 42.0}] [expr {$b_y - $stack_gap}]] {
   place $name [expr {[lindex $column_x 4] + $b_shift}] $y MX
 }
 

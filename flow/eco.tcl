@@ -1,0 +1,110 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source [file join [file dirname [info script]] stage_report.tcl]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ROUTED PARASITICS
+# Extraction annotates one corner only, so the parasitics go through a SPEF
+# file that is read back for both.
+proc extract_both_corners {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+  read_spef $::env(RESULTS_DIR)/5_4_eco.spef
+}
+define_process_corner -ext_model_index 0 X
+extract_both_corners
+
+# NETS AND CELLS BEFORE THE REPAIR
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $places
+}
+
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+utl::report [format "ECO: setup %.1f ps, hold %.1f ps before repair" \
+               [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before]]
+
+# REPAIR
+# Slew and capacitance are repaired as well as setup and hold. Fillers leave
+# first, so that new and resized cells find room. Every net whose pins
+# changed, and every net of a moved cell, loses its wires and is routed
+# again; the rest keep theirs.
+set pins_before [net_pins $block]
+set places_before [cell_places $block]
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+set extra [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning {*}$extra
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$extra
+detailed_placement
+
+set pins_after [net_pins $block]
+set touched [dict create]
+dict for {name pins} $pins_after {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places_before $name]
+      && [dict get $places_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::report "ECO: [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+extract_both_corners
+
+# RESULT
+# A repair that leaves both setup and hold worse is not kept.
+set setup_after [sta::worst_slack_cmd max]
+set hold_after [sta::worst_slack_cmd min]
+utl::report [format "ECO: setup %.1f ps, hold %.1f ps after repair" \
+               [sta::time_sta_ui $setup_after] [sta::time_sta_ui $hold_after]]
+stage_summary 5_4_eco
+if {$setup_after < $setup_before && $hold_after < $hold_before} {
+  utl::warn FLW 950 "ECO made setup and hold worse, the routed database stays as it was"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+} else {
+  write_db $::env(RESULTS_DIR)/5_route.odb
+}
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
