@@ -4,10 +4,21 @@ endif
 PNR_WORK    ?= $(PNR_ROOT)/build/flow
 PNR_VARIANT ?= base
 PNR_NETLIST ?= $(PNR_ROOT)/build/synth/sunward_mru.v
-PNR_SDC     ?= $(PNR_ROOT)/constraints/func.sdc
+PNR_SDC     ?= $(PNR_ROOT)/constraints/flow.sdc
 PNR_CONFIG   = $(PNR_ROOT)/flow/config.mk
 LAYPNR      ?= /usr/local/bin/laypnr
 PNR_THREADS ?= 8
+
+# Setup repair resizes every cell together unless it is held to the cells
+# of failing paths, which the ECO on a routed layout needs.
+PNR_ECO_ARGS = -few_cells
+
+# The tree builder copies the root clock muxes out to the sinks unless told
+# not to, which leaves the scan clock an unbuffered net to every copy.
+PNR_CTS_ARGS = -no_gate_clones
+pnr_cts_buffers = $$(sed -n 's/^export CTS_BUF_LIST *= *//p' $(PNR_CONFIG))
+
+PNR_SDC_FILES = $(dir $(PNR_SDC))*.sdc
 
 PNR_RESULTS = $(PNR_WORK)/results/asap7/sunward_mru/$(PNR_VARIANT)
 PNR_REPORTS = $(PNR_WORK)/reports/asap7/sunward_mru/$(PNR_VARIANT)
@@ -39,7 +50,7 @@ define pnr_stage
 	fi
 endef
 
-.PHONY: pnr_import floorplan place cts_trial picture
+.PHONY: pnr_import floorplan place cts grt route eco finish views picture picture_final
 
 # STAGES
 
@@ -68,14 +79,74 @@ place: floorplan
 	  $(PNR_RESULTS)/3_place.v,\
 	  $(PNR_ORFS) do-place)
 
-cts_trial: place
-	$(call pnr_stage,cts_trial,place,\
-	  $(pnr_common) && $(call pnr_section,CLOCK TREE) && \
-	  cat $(PNR_ROOT)/flow/cts_trial.tcl $(PNR_ROOT)/flow/cts_finish.tcl,\
+cts: place
+	$(call pnr_stage,cts,place,\
+	  $(pnr_common) && $(call pnr_section,CLOCK TREE) && cat $(PNR_SDC_FILES) && echo "$(PNR_CTS_ARGS)" && \
+	  cat $(PNR_ROOT)/flow/cts_wires.tcl $(PNR_ROOT)/flow/cts_finish.tcl,\
 	  $(PNR_RESULTS)/4_cts.odb,\
-	  $(PNR_ORFS) do-cts)
+	  $(PNR_ORFS) do-cts \
+	    CTS_ARGS="-sink_clustering_enable -repair_clock_nets -buf_list {$(pnr_cts_buffers)} $(PNR_CTS_ARGS)")
+
+grt: cts
+	$(call pnr_stage,grt,cts,\
+	  $(pnr_common) && $(call pnr_section,GLOBAL ROUTE) && \
+	  cat $(PNR_ROOT)/flow/grt_finish.tcl $(PNR_ROOT)/flow/stage_report.tcl,\
+	  $(PNR_RESULTS)/5_1_grt.odb,\
+	  $(PNR_ORFS) do-5_1_grt)
+
+# The router's fillers are placed here, so the routed database is
+# 5_3_fillcell.odb; the ECO stage writes 5_route.odb from it.
+route: grt
+	$(call pnr_stage,route,grt,\
+	  $(pnr_common) && $(call pnr_section,DETAILED ROUTE),\
+	  $(PNR_RESULTS)/5_3_fillcell.odb,\
+	  $(PNR_ORFS) do-5_2_route do-5_3_fillcell)
+
+# The ECO runs on the routed database in a session of its own and writes
+# 5_route.odb, which the finish stage reads.
+eco: route
+	$(call pnr_stage,eco,route,\
+	  $(pnr_common) && echo "$(PNR_ECO_ARGS)" && cat $(PNR_ROOT)/flow/eco.tcl $(PNR_ROOT)/flow/stage_report.tcl,\
+	  $(PNR_RESULTS)/5_route.odb,\
+	  rm -f $(PNR_RESULTS)/5_route.odb && \
+	  $(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_REPAIR_ARGS="$(PNR_ECO_ARGS)" && \
+	  test -f $(PNR_RESULTS)/5_route.odb)
+
+finish: eco
+	$(call pnr_stage,finish,eco,\
+	  $(pnr_common) && $(call pnr_section,FINISH) && \
+	  cat $(PNR_ROOT)/flow/final_rc.tcl $(PNR_ROOT)/flow/final_finish.tcl,\
+	  $(PNR_RESULTS)/6_final.gds,\
+	  rm -f $(PNR_RESULTS)/6_final.gds && \
+	  $(PNR_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+# HAND-OFF VIEWS
+# GDS, abstract, a timing model for each corner, netlist, parasitics and the
+# constraints of both modes, in build/views.
+PNR_VIEWS = $(PNR_ROOT)/build/views
+
+views: finish
+	$(call pnr_stage,views,finish,\
+	  $(call pnr_section,VIEWS) && cat $(PNR_ROOT)/flow/views.tcl,\
+	  $(PNR_VIEWS)/sunward_mru_fast.lib,\
+	  rm -rf $(PNR_VIEWS) && mkdir -p $(PNR_VIEWS) && \
+	  for corner in slow typical fast; do \
+	    $(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+	      CORNERS=$$corner VIEWS_DIR=$(PNR_VIEWS) || exit 1; \
+	  done && \
+	  cp $(PNR_RESULTS)/6_final.gds $(PNR_VIEWS)/sunward_mru.gds && \
+	  cp $(PNR_RESULTS)/6_final.v $(PNR_VIEWS)/sunward_mru.v && \
+	  cp $(PNR_RESULTS)/6_final.spef $(PNR_VIEWS)/sunward_mru.spef && \
+	  cp $(PNR_ROOT)/constraints/*.sdc $(PNR_VIEWS)/ && \
+	  ls $(PNR_VIEWS)/sunward_mru_slow.lib $(PNR_VIEWS)/sunward_mru_typical.lib $(PNR_VIEWS)/sunward_mru.lef)
 
 picture: place
 	$(call pnr_stage,picture,place,cat $(PNR_ROOT)/flow/picture.tcl,$(PNR_REPORTS)/place.png,\
 	  DEF_FILE=$(PNR_RESULTS)/3_place.def IMAGE_FILE=$(PNR_REPORTS)/place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit $(PNR_ROOT)/flow/picture.tcl > $(PNR_LOGS)/picture.log)
+
+picture_final: finish
+	$(call pnr_stage,picture_final,finish,cat $(PNR_ROOT)/flow/picture.tcl,$(PNR_REPORTS)/final.png,\
+	  DEF_FILE=$(PNR_RESULTS)/6_final.def IMAGE_FILE=$(PNR_REPORTS)/final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit $(PNR_ROOT)/flow/picture.tcl > $(PNR_LOGS)/picture_final.log)
