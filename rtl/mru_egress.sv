@@ -237,11 +237,13 @@ module mru_egress (
   end
 
   // ACK CAPTURE
+  // An acknowledge is kept only if the path is live when it is captured. One captured at the
+  // edge where the path goes live was sent in UP_WAIT and would otherwise be checked as LIVE.
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
       ack_raw_valid_q <= 1'b0;
     end else if (phase_read) begin
-      ack_raw_valid_q <= ack_port_valid_q;
+      ack_raw_valid_q <= ack_port_valid_q && path_live;
     end
   end
 
