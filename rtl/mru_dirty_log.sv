@@ -43,6 +43,7 @@ module mru_dirty_log (
   input  logic                            scan_valid,
   output logic                            scan_ready,
   input  logic [10:0]                     scan_word,
+  output logic                            scan_data_valid,
   output logic [63:0]                     scan_data
 );
 
@@ -110,10 +111,9 @@ module mru_dirty_log (
   logic [1:0]           write_valid_q;   // the row writes this cycle
   logic [1:0][3:0]      write_pick_q;    // one-hot bank within the row
   logic [1:0][7:0]      write_addr_q;
-  logic [1:0][5:0]      write_bit_q;
-  logic [1:0]           write_set_q;
+  logic [1:0][63:0]     write_set_q;     // bit that the operation sets
+  logic [1:0][63:0]     write_clear_q;   // bit that the operation clears
   logic [1:0]           write_forward_q;
-  logic [1:0][63:0]     write_mask;
   logic [1:0][63:0]     bank_word;       // read word of the row's bank
   logic [1:0][63:0]     row_source;
   logic [1:0][63:0]     row_word;
@@ -128,19 +128,33 @@ module mru_dirty_log (
   logic                 sweep_port_q;    // copy of sweep_busy_q for the other units
   logic                 sweep_ones_q;
   logic [7:0]           sweep_addr_q;
-  logic                 sweep_write;
+  logic                 sweep_busy_next;
+  logic [7:0]           sweep_addr_next;
+  logic                 sweep_write_next;
+  logic                 sweep_write_q;   // the banks are written by the sweep this cycle
 
   // SCAN
-  logic [2:0]           scan_bank;
   logic                 scan_take;
+  logic                 scan_pending_q;  // a word is requested and its bank not yet read
   logic [2:0]           scan_bank_q;
-  logic                 scan_high_q;     // the word read is in the upper row
+  logic [7:0]           scan_addr_q;
+  logic                 scan_fire_next;
+  logic                 scan_read_q;     // the bank is read this cycle
+  logic                 scan_load_q;     // the bank output holds the word
+  logic                 scan_mux_q;      // the row registers hold the word
+  logic                 scan_valid_q;
+  logic [1:0][3:0]      scan_pick_q;     // one-hot bank within each row
+  logic [2:0]           scan_high_q;     // the word is in the upper row, one bit per stage
   logic [1:0][63:0]     scan_row_q;      // word read in each row
+  logic [63:0]          scan_data_q;
 
   // BANKS
-  logic [7:0]           bank_ce;
-  logic [7:0]           bank_we;
-  logic [7:0][7:0]      bank_addr;
+  logic [7:0]           bank_write_next;
+  logic [7:0]           bank_read_next;
+  logic [7:0]           bank_scan_next;
+  logic [7:0]           bank_ce_q;
+  logic [7:0]           bank_we_q;
+  logic [7:0][7:0]      bank_addr_q;
   logic [7:0][63:0]     bank_wdata;
   logic [7:0][63:0]     bank_rdata;
 
@@ -288,17 +302,23 @@ module mru_dirty_log (
                           && (grant_addr_q == walk_region[path][16:9]);
     assign mark_go[path]   = pending[path]
                           && !sweep_busy_q
+                          && !(scan_pending_q && (scan_bank_q == walk_region[path][8:6]))
                           && (mark_same[path]
                               || !grant_valid_q
                               || (grant_bank_q != walk_region[path][8:6]));
   end
 
   // A clear waits while the mark report names its region, because the resync walker decided
-  // on the clear before it saw that mark.
+  // on the clear before it saw that mark. It also waits from a scan request until the bank
+  // output of that scan is registered. A clear taken then would free its table entry before
+  // the walker masks the word, while the word could still show the region dirty.
   assign clear_same = grant_valid_q
                    && (grant_bank_q == clear_region[8:6])
                    && (grant_addr_q == clear_region[16:9]);
   assign clear_go   = !sweep_busy_q
+                   && !scan_pending_q
+                   && !scan_read_q
+                   && !scan_load_q
                    && !(mark_report_valid && (mark_report_region == clear_region))
                    && (clear_same || !grant_valid_q || (grant_bank_q != clear_region[8:6]));
 
@@ -381,8 +401,8 @@ module mru_dirty_log (
     always_ff @(posedge core_clk) begin
       write_pick_q[row]    <= 4'd1 << read_bank_q[1:0];
       write_addr_q[row]    <= read_addr_q;
-      write_bit_q[row]     <= read_bit_q;
-      write_set_q[row]     <= read_set_q;
+      write_set_q[row]     <= read_set_q ? (64'd1 << read_bit_q) : 64'd0;
+      write_clear_q[row]   <= read_set_q ? 64'd0 : (64'd1 << read_bit_q);
       write_forward_q[row] <= read_forward_q;
     end
 
@@ -394,10 +414,8 @@ module mru_dirty_log (
       end
     end
 
-    assign write_mask[row] = 64'd1 << write_bit_q[row];
     assign row_source[row] = write_forward_q[row] ? forward_q[row] : bank_word[row];
-    assign row_word[row]   = write_set_q[row] ? (row_source[row] | write_mask[row])
-                                              : (row_source[row] & ~write_mask[row]);
+    assign row_word[row]   = (row_source[row] | write_set_q[row]) & ~write_clear_q[row];
 
     always_ff @(posedge core_clk) begin
       if (write_valid_q[row]) begin
@@ -440,86 +458,142 @@ module mru_dirty_log (
 
   // SWEEP
   // The sweep starts once the read and write stages are empty, then writes all eight banks at
-  // one address per cycle. The busy flag is kept twice, so the units outside do not load the
-  // copy that the arbiter reads.
-  assign sweep_write = sweep_busy_q && !read_valid_q && !(|write_valid_q);
+  // one address per cycle. Its write flag is decided a cycle ahead from the next state of the
+  // stages, so it comes from a flop. The busy flag is kept twice, so the units outside do not
+  // load the copy that the arbiter reads.
+  always_comb begin
+    sweep_busy_next = sweep_busy_q;
+    sweep_addr_next = sweep_addr_q;
+    if (rst_core || log_clear) begin
+      sweep_busy_next = 1'b1;
+      sweep_addr_next = 8'd0;
+    end else if (sweep_write_q) begin
+      sweep_addr_next = sweep_addr_q + 8'd1;
+      if (sweep_addr_q == 8'hFF) begin
+        sweep_busy_next = 1'b0;
+      end
+    end
+  end
+
+  assign sweep_write_next = rst_core || (sweep_busy_next && !op_rmw && !read_valid_q);
+
+  always_ff @(posedge core_clk) begin
+    sweep_busy_q  <= sweep_busy_next;
+    sweep_port_q  <= sweep_busy_next;
+    sweep_addr_q  <= sweep_addr_next;
+    sweep_write_q <= sweep_write_next;
+  end
 
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
-      sweep_busy_q <= 1'b1;
-      sweep_port_q <= 1'b1;
       sweep_ones_q <= 1'b1;
-      sweep_addr_q <= 8'd0;
     end else if (log_clear) begin
-      sweep_busy_q <= 1'b1;
-      sweep_port_q <= 1'b1;
       sweep_ones_q <= 1'b0;
-      sweep_addr_q <= 8'd0;
-    end else if (sweep_write) begin
-      sweep_addr_q <= sweep_addr_q + 8'd1;
-      if (sweep_addr_q == 8'hFF) begin
-        sweep_busy_q <= 1'b0;
-        sweep_port_q <= 1'b0;
-      end
     end
   end
 
   assign sweep_busy = sweep_port_q;
 
   // SCAN READ
-  assign scan_bank  = scan_word[2:0];
-  assign scan_ready = !sweep_busy_q
-                   && !(write_valid_q[scan_bank[2]] && write_pick_q[scan_bank[2]][scan_bank[1:0]])
-                   && !(read_valid_q && !read_forward_q && (read_bank_q == scan_bank));
+  // A scan request is registered and reads its bank in the first cycle that the write stage
+  // leaves free. The arbiter grants no read of that bank while the request waits, so the wait
+  // is at most a cycle. The word is registered in its row beside the banks and once more on
+  // the way out, so no bank output crosses the keep-out in the cycle it is read. A new request
+  // is taken as soon as the last one has read its bank.
+  assign scan_ready = !sweep_busy_q && !scan_pending_q;
   assign scan_take  = scan_valid && scan_ready;
 
-  // The word is registered in its row beside the banks and leaves the log two cycles after the
-  // request, so no bank output crosses the keep-out in the cycle it is read.
+  assign scan_fire_next = scan_pending_q
+                       && !sweep_busy_next
+                       && !(read_valid_q && (read_bank_q == scan_bank_q));
+
   always_ff @(posedge core_clk) begin
-    if (scan_take) begin
-      scan_bank_q <= scan_bank;
+    if (rst_core) begin
+      scan_pending_q <= 1'b0;
+      scan_read_q    <= 1'b0;
+      scan_load_q    <= 1'b0;
+      scan_mux_q     <= 1'b0;
+      scan_valid_q   <= 1'b0;
+    end else begin
+      scan_pending_q <= scan_take || (scan_pending_q && !scan_fire_next);
+      scan_read_q    <= scan_fire_next;
+      scan_load_q    <= scan_read_q;
+      scan_mux_q     <= scan_load_q;
+      scan_valid_q   <= scan_mux_q;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    scan_high_q   <= scan_bank_q[2];
-    scan_row_q[0] <= bank_rdata[{1'b0, scan_bank_q[1:0]}];
-    scan_row_q[1] <= bank_rdata[{1'b1, scan_bank_q[1:0]}];
+    if (scan_take) begin
+      scan_bank_q <= scan_word[2:0];
+      scan_addr_q <= scan_word[10:3];
+    end
   end
 
-  assign scan_data = scan_high_q ? scan_row_q[1] : scan_row_q[0];
+  always_ff @(posedge core_clk) begin
+    if (scan_fire_next) begin
+      scan_high_q[0] <= scan_bank_q[2];
+      scan_pick_q[0] <= 4'd1 << scan_bank_q[1:0];
+      scan_pick_q[1] <= 4'd1 << scan_bank_q[1:0];
+    end
+  end
 
-  // BANKS
+  always_ff @(posedge core_clk) begin
+    scan_high_q[2:1] <= scan_high_q[1:0];
+  end
+
+  for (genvar row = 0; row < 2; row++) begin : g_scan_row
+    always_ff @(posedge core_clk) begin
+      if (scan_load_q) begin
+        scan_row_q[row] <= ({64{scan_pick_q[row][0]}} & bank_rdata[row * 4])
+                         | ({64{scan_pick_q[row][1]}} & bank_rdata[row * 4 + 1])
+                         | ({64{scan_pick_q[row][2]}} & bank_rdata[row * 4 + 2])
+                         | ({64{scan_pick_q[row][3]}} & bank_rdata[row * 4 + 3]);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (scan_mux_q) begin
+      scan_data_q <= scan_high_q[2] ? scan_row_q[1] : scan_row_q[0];
+    end
+  end
+
+  assign scan_data_valid = scan_valid_q;
+  assign scan_data       = scan_data_q;
+
+  // BANK PORTS
+  // Enable, write enable and address of every bank are decided a cycle ahead and registered
+  // beside the bank. The bank clocks run ahead of the registers, so any gate between a flop and
+  // a bank input costs setup slack. Only the write data is formed in the write cycle, from the
+  // bank's own output.
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
-    logic bank_write;
-    logic bank_read;
-    logic bank_scan;
+    assign bank_write_next[bank] = !rst_core && read_valid_q && (read_bank_q == 3'(bank));
+    assign bank_read_next[bank]  = !rst_core && op_rmw && !op_same && (op_region[8:6] == 3'(bank));
+    assign bank_scan_next[bank]  = scan_fire_next && (scan_bank_q == 3'(bank));
 
-    assign bank_write = write_valid_q[bank / 4] && write_pick_q[bank / 4][bank % 4];
-    assign bank_read  = read_valid_q && !read_forward_q && (read_bank_q == 3'(bank));
-    assign bank_scan  = scan_take && (scan_bank == 3'(bank));
-
-    assign bank_ce[bank]    = sweep_write || bank_write || bank_read || bank_scan;
-    assign bank_we[bank]    = sweep_write || bank_write;
-    assign bank_wdata[bank] = sweep_write ? {64{sweep_ones_q}} : row_word[bank / 4];
-
-    always_comb begin
-      if (sweep_write) begin
-        bank_addr[bank] = sweep_addr_q;
-      end else if (bank_write) begin
-        bank_addr[bank] = write_addr_q[bank / 4];
-      end else if (bank_read) begin
-        bank_addr[bank] = read_addr_q;
+    always_ff @(posedge core_clk) begin
+      bank_ce_q[bank] <= sweep_write_next || bank_write_next[bank] || bank_read_next[bank]
+                      || bank_scan_next[bank];
+      bank_we_q[bank] <= sweep_write_next || bank_write_next[bank];
+      if (sweep_write_next) begin
+        bank_addr_q[bank] <= sweep_addr_next;
+      end else if (bank_write_next[bank]) begin
+        bank_addr_q[bank] <= read_addr_q;
+      end else if (bank_read_next[bank]) begin
+        bank_addr_q[bank] <= op_region[16:9];
       end else begin
-        bank_addr[bank] = scan_word[10:3];
+        bank_addr_q[bank] <= scan_addr_q;
       end
     end
 
+    assign bank_wdata[bank] = sweep_write_q ? {64{sweep_ones_q}} : row_word[bank / 4];
+
     mru_sram_256x64 u_bank (
       .clk   (core_clk),
-      .ce    (bank_ce[bank]),
-      .we    (bank_we[bank]),
-      .addr  (bank_addr[bank]),
+      .ce    (bank_ce_q[bank]),
+      .we    (bank_we_q[bank]),
+      .addr  (bank_addr_q[bank]),
       .wdata (bank_wdata[bank]),
       .rdata (bank_rdata[bank])
     );

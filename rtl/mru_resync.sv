@@ -32,6 +32,7 @@ module mru_resync (
   output logic         scan_valid,
   input  logic         scan_ready,
   output logic [10:0]  scan_word,
+  input  logic         scan_data_valid,
   input  logic [63:0]  scan_data,
 
   // STATUS
@@ -86,8 +87,16 @@ module mru_resync (
 
   // SCAN
   logic [10:0]               scan_word_q;
-  logic                      scan_wait_q;      // the log reads the word requested last cycle
-  logic                      scan_arrive_q;    // scan_data holds the word this cycle
+  logic                      scan_take;
+  logic [1:0]                flight_valid_q;   // words requested and not arrived, oldest first
+  logic [1:0][10:0]          flight_index_q;
+  logic [1:0]                flight_drop_q;    // the word follows a dirty one and is dropped
+  logic [1:0]                flight_valid;
+  logic [1:0][10:0]          flight_index;
+  logic [1:0]                flight_drop;
+  logic [63:0]               arrive_word;
+  logic                      arrive_keep;
+  logic                      rewind;           // a dirty word arrived, so the scan restarts after it
   logic [10:0]               held_index_q;
   logic [63:0]               held_word_q;      // set bits of held_index_q not yet streamed
   logic [63:0]               table_mask;
@@ -160,7 +169,7 @@ module mru_resync (
                        && (entry_region_q[entry] == retire_report_region);
       done_hit[entry]   = done_valid_q && entry_valid_q[entry]
                        && (entry_region_q[entry] == done_number_q);
-      word_hit[entry]   = entry_valid_q[entry] && (entry_region_q[entry][16:6] == held_index_q);
+      word_hit[entry]   = entry_valid_q[entry] && (entry_region_q[entry][16:6] == flight_index_q[0]);
       entry_lag[entry]  = retire_seq_q - entry_hold_q[entry];
       due[entry]        = entry_valid_q[entry] && entry_done_q[entry] && !entry_lag[entry][15];
       passing[entry]    = due[entry] && !done_hit[entry];
@@ -296,37 +305,79 @@ module mru_resync (
   end
 
   // SCAN READ
-  // A word arrives two cycles after its request, and one request is outstanding at a time. No
-  // word is read in a cycle that requests a clear. The table loses that entry at the end of the
-  // cycle, before the mask is formed, while the read would still see the bit set.
+  // Two words can be requested ahead, because a word arrives with scan_data_valid four or more
+  // cycles after its request. Once a word with set bits arrives, the words requested after it
+  // are dropped when they arrive, and the scan restarts at the word after it when that word has
+  // been streamed. No word is requested in a cycle that requests a clear. The table loses that
+  // entry at the end of the cycle, before the mask is formed, while the read would still see
+  // the bit set. The log holds off later clears until the word is read.
   assign scan_valid = running
                    && !sweep_busy
-                   && !scan_wait_q
-                   && !scan_arrive_q
+                   && !flight_valid_q[1]
                    && !clear_valid
                    && (held_word_q == 64'd0);
   assign scan_word  = scan_word_q;
+  assign scan_take  = scan_valid && scan_ready;
+
+  assign arrive_word = scan_data & ~table_mask_q;
+  assign arrive_keep = scan_data_valid && !flight_drop_q[0] && !sweep_busy;
+  assign rewind      = arrive_keep && (arrive_word != 64'd0);
+
+  always_comb begin
+    flight_valid = flight_valid_q;
+    flight_index = flight_index_q;
+    flight_drop  = flight_drop_q;
+    if (scan_data_valid) begin
+      flight_valid = {1'b0, flight_valid_q[1]};
+      flight_index = {flight_index_q[1], flight_index_q[1]};
+      flight_drop  = {1'b0, flight_drop_q[1]};
+    end
+    if (scan_take) begin
+      if (flight_valid[0]) begin
+        flight_valid[1] = 1'b1;
+        flight_index[1] = scan_word_q;
+        flight_drop[1]  = 1'b0;
+      end else begin
+        flight_valid[0] = 1'b1;
+        flight_index[0] = scan_word_q;
+        flight_drop[0]  = 1'b0;
+      end
+    end
+    if (rewind) begin
+      flight_drop = flight_valid;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
-      scan_word_q  <= 11'd0;
-      scan_wait_q   <= 1'b0;
-      scan_arrive_q <= 1'b0;
-      held_index_q  <= 11'd0;
+      scan_word_q    <= 11'd0;
+      flight_valid_q <= 2'b00;
+      flight_drop_q  <= 2'b00;
     end else begin
-      scan_wait_q   <= scan_valid && scan_ready;
-      scan_arrive_q <= scan_wait_q;
-      if (scan_valid && scan_ready) begin
-        scan_word_q  <= scan_word_q + 11'd1;
-        held_index_q <= scan_word_q;
+      flight_valid_q <= flight_valid;
+      flight_drop_q  <= flight_drop;
+      if (rewind) begin
+        scan_word_q <= flight_index_q[0] + 11'd1;
+      end else if (scan_take) begin
+        scan_word_q <= scan_word_q + 11'd1;
       end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    flight_index_q <= flight_index;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (arrive_keep) begin
+      held_index_q <= flight_index_q[0];
     end
   end
 
   // HELD WORD
   // Regions already in the table are taken out when the word arrives, by a mask formed in the
-  // cycle after the request. No region enters the table in between, and one released then
-  // without a clear stays dirty and is found on the next pass.
+  // cycle before from the oldest word requested. No region of that word enters the table in
+  // between, and one released then without a clear stays dirty and is found on the next pass.
   always_comb begin
     table_mask = 64'd0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -362,11 +413,11 @@ module mru_resync (
       held_word_q   <= 64'd0;
       held_steady_q <= 1'b0;
     end else begin
-      held_steady_q <= !sweep_busy && !scan_arrive_q && !insert;
+      held_steady_q <= !sweep_busy && !scan_data_valid && !insert;
       if (sweep_busy) begin
         held_word_q <= 64'd0;
-      end else if (scan_arrive_q) begin
-        held_word_q <= scan_data & ~table_mask_q;
+      end else if (arrive_keep) begin
+        held_word_q <= arrive_word;
       end else if (insert) begin
         held_word_q <= held_word_q & ~lowest_bit_q;
       end

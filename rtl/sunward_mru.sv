@@ -170,6 +170,7 @@ module sunward_mru (
   logic                            scan_valid;
   logic                            scan_ready;
   logic [10:0]                     scan_word;
+  logic                            scan_data_valid;
   logic [63:0]                     scan_data;
 
   // CONFIGURATION AND STATUS
@@ -436,6 +437,7 @@ module sunward_mru (
     .scan_valid         (scan_valid),
     .scan_ready         (scan_ready),
     .scan_word          (scan_word),
+    .scan_data_valid    (scan_data_valid),
     .scan_data          (scan_data)
   );
 
@@ -464,6 +466,7 @@ module sunward_mru (
     .scan_valid           (scan_valid),
     .scan_ready           (scan_ready),
     .scan_word            (scan_word),
+    .scan_data_valid      (scan_data_valid),
     .scan_data            (scan_data),
     .streamed_count       (streamed_count),
     .table_count          (table_count),
