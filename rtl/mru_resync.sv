@@ -305,15 +305,15 @@ module mru_resync (
   end
 
   // SCAN READ
-  // Two words can be requested ahead, because a word arrives with scan_data_valid four or more
-  // cycles after its request. Once a word with set bits arrives, the words requested after it
-  // are dropped when they arrive, and the scan restarts at the word after it when that word has
-  // been streamed. No word is requested in a cycle that requests a clear. The table loses that
+  // Two words can be in flight, because a word arrives with scan_data_valid four or more
+  // cycles after its request, and the next is requested as one arrives. Once a word with set
+  // bits arrives, the words requested after it are dropped when they arrive, and the scan
+  // restarts at the word after it when that word has been streamed. No word is requested in a cycle that requests a clear. The table loses that
   // entry at the end of the cycle, before the mask is formed, while the read would still see
   // the bit set. The log holds off later clears until the word is read.
   assign scan_valid = running
                    && !sweep_busy
-                   && !flight_valid_q[1]
+                   && (!flight_valid_q[1] || scan_data_valid)
                    && !clear_valid
                    && (held_word_q == 64'd0);
   assign scan_word  = scan_word_q;
