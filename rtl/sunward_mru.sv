@@ -88,6 +88,10 @@ module sunward_mru (
   logic                            rst_div4_next;
   logic                            div2_edge_next;
   logic                            div4_edge_next;
+  logic                            rst_tracker_q;
+  logic                            rst_merge_q;
+  logic                            rst_log_q;
+  logic                            rst_walker_q;
 
   // LINE
   logic                            line_valid;
@@ -208,6 +212,17 @@ module sunward_mru (
     .div4_edge_next (div4_edge_next)
   );
 
+  // UNIT RESETS
+  // The tracker, merge, log and walker each take their own registered copy of the core reset
+  // from the synchronizer stage a cycle ahead. A copy asserts and releases on the same edges as
+  // rst_core, and its net stays inside the unit instead of crossing the die in a data path.
+  always_ff @(posedge core_clk) begin
+    rst_tracker_q <= rst_core_next;
+    rst_merge_q   <= rst_core_next;
+    rst_log_q     <= rst_core_next;
+    rst_walker_q  <= rst_core_next;
+  end
+
   // MESH WRITE
   mru_ingress u_ingress (
     .core_clk      (core_clk),
@@ -262,7 +277,7 @@ module sunward_mru (
   // TRACKER
   mru_tracker u_tracker (
     .core_clk      (core_clk),
-    .rst_core      (rst_core),
+    .rst_core      (rst_tracker_q),
     .alloc_valid   (alloc_valid),
     .alloc_index   (alloc_index),
     .alloc_tag     (alloc_tag),
@@ -281,7 +296,7 @@ module sunward_mru (
   // COMPLETION
   mru_completion u_completion (
     .core_clk             (core_clk),
-    .rst_core             (rst_core),
+    .rst_core             (rst_merge_q),
     .live_a               (live_a),
     .live_b               (live_b),
     .ack_seq_a            (ack_seq_a),
@@ -410,7 +425,7 @@ module sunward_mru (
   // DIRTY LOG
   mru_dirty_log u_dirty_log (
     .core_clk           (core_clk),
-    .rst_core           (rst_core),
+    .rst_core           (rst_log_q),
     .log_clear          (log_clear),
     .sweep_busy         (sweep_busy),
     .live_a             (merge_live_a),
@@ -444,7 +459,7 @@ module sunward_mru (
   // RESYNC WALKER
   mru_resync u_resync (
     .core_clk             (core_clk),
-    .rst_core             (rst_core),
+    .rst_core             (rst_walker_q),
     .mesh_rgn_valid       (mesh_rgn_valid),
     .mesh_rgn_ready       (mesh_rgn_ready),
     .mesh_rgn_number      (mesh_rgn_number),
