@@ -508,6 +508,14 @@ only if the flag is clear. A flagged region stays dirty and is streamed again on
 a later pass (R1, DR-3). A mark report in the cycle of the release still
 counts and keeps the bit set.
 
+The walker reads the log one word at a time. The log registers the request
+and reads the bank in the first cycle that no read-modify-write needs it, and
+the word reaches the walker five or more cycles after the request. The walker
+keeps up to two words in flight and drops the words that follow one with set
+bits, so a pass over a clean log takes about 2.5 cycles a word. A clear waits
+while a scan read is between its request and the bank output, because the
+walker masks the word with its table as the word arrives.
+
 A done for a region that is not in the table is ignored and sets the RGN_DONE
 error bit. A second done for an entry that is already done records hold_G
 again. When the walker stops because a path leaves the live states or
@@ -569,7 +577,10 @@ last flop is the functional reset, which is active high and synchronous to its
 domain. Assertion is therefore synchronous too, and all flops of a domain
 enter and leave reset on the same edge (R5). Assertion takes effect 2 to 3
 cycles of the domain's clock after the pin falls, and release 4 to 5 cycles
-after it rises. In shift mode the functional resets are held inactive. All
+after it rises. The tracker, the completion merge, the dirty log and the
+resync walker each load their own reset register from the flop before the
+last, so they enter and leave reset on the same edge as the rest of the
+domain. In shift mode the functional resets are held inactive. All
 other flops have a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one.
 
@@ -714,6 +725,16 @@ and 420 ps before the RTL is frozen.
 We clock the macros on the core tree about 40 ps ahead of their input
 registers, within the 80 ps skew target. That meets the 50 ps hold at the SRAM
 inputs without several delay cells on each of the 1,992 inputs.
+
+The lead is taken from every path into a macro pin, and the first routed layout
+saw up to 115 ps of it. The enable, write enable and address of each log bank
+are therefore decided a cycle ahead and registered beside the bank. A
+read-modify-write reads in the cycle after its grant, modifies the word in a
+register stage and writes it in the third cycle, so the write data also comes
+from a flop and hold padding on a bank input sits on no setup path. An
+operation waits a cycle when its bank is still to be written by the operation
+two ahead, unless it modifies the same word as the operation one ahead, whose
+result it then takes from the write register.
 
 
 Power grid

@@ -81,7 +81,7 @@ module mru_dirty_log (
   // ARBITER
   logic [1:0][7:0]      filter_match;    // walker's region against each bank's filter
   logic [1:0]           mark_hit;
-  logic [1:0]           mark_same;
+  logic [1:0]           mark_same;       // same word as the operation in the read stage
   logic [1:0]           mark_go;
   logic [1:0]           take;
   logic                 turn_q;          // walker B goes first
@@ -102,22 +102,26 @@ module mru_dirty_log (
   logic [7:0]           read_addr_q;
   logic [5:0]           read_bit_q;
   logic                 read_set_q;
-  logic                 read_forward_q;  // takes the word of the operation ahead, not the bank
+  logic                 read_same_q;     // takes the word of the operation ahead, not the bank
   logic                 grant_valid_q;   // read stage copy for the arbiter
   logic [2:0]           grant_bank_q;
   logic [7:0]           grant_addr_q;
+  logic                 later_valid_q;   // modify stage copy for the arbiter
+  logic [2:0]           later_bank_q;
 
-  // WRITE STAGE, ONE COPY PER ROW
-  logic [1:0]           write_valid_q;   // the row writes this cycle
-  logic [1:0][3:0]      write_pick_q;    // one-hot bank within the row
-  logic [1:0][7:0]      write_addr_q;
-  logic [1:0][63:0]     write_set_q;     // bit that the operation sets
-  logic [1:0][63:0]     write_clear_q;   // bit that the operation clears
-  logic [1:0]           write_forward_q;
+  // MODIFY STAGE, ONE COPY PER ROW
+  logic [1:0]           modify_valid_q;
+  logic [1:0][3:0]      modify_pick_q;   // one-hot bank within the row
+  logic [1:0][7:0]      modify_addr_q;
+  logic [1:0][63:0]     modify_set_q;    // bit that the operation sets
+  logic [1:0][63:0]     modify_clear_q;  // bit that the operation clears
+  logic [1:0]           modify_same_q;
   logic [1:0][63:0]     bank_word;       // read word of the row's bank
   logic [1:0][63:0]     row_source;
   logic [1:0][63:0]     row_word;
-  logic [1:0][63:0]     forward_q;       // word written last in each row
+
+  // WRITE STAGE
+  logic [1:0][63:0]     write_data_q;    // word the row writes, or the sweep's word
 
   // FILTER
   logic [7:0]           filter_valid_q;
@@ -127,6 +131,7 @@ module mru_dirty_log (
   logic                 sweep_busy_q;
   logic                 sweep_port_q;    // copy of sweep_busy_q for the other units
   logic                 sweep_ones_q;
+  logic                 sweep_ones_next;
   logic [7:0]           sweep_addr_q;
   logic                 sweep_busy_next;
   logic [7:0]           sweep_addr_next;
@@ -283,12 +288,14 @@ module mru_dirty_log (
   assign mark_caught_up_b = caught_up_q[1];
 
   // REQUEST CHECKS
-  // A granted operation reads its bank in the next cycle, while the operation now in the read
-  // stage writes. A request therefore goes ahead when its bank differs from that operation's,
-  // or when it modifies the same word (the write is forwarded). The filter needs no say in the
-  // grant. The operation in the read stage is the latest on its bank, so that bank's filter
-  // holds the requested region only if the operation marked it, which is the same word. The
-  // filter then only decides whether the mark enters the read-modify-write.
+  // A granted operation reads its bank in the next cycle, modifies the word in the cycle after
+  // and writes it in the third. The read therefore meets the write of the operation now in the
+  // modify stage, and a request goes ahead when its bank differs from that operation's, or
+  // when it modifies the same word as the operation in the read stage. Such a request takes
+  // the word from the write stage instead of the bank. The filter needs no say in the grant. The operation in the read stage is the latest on its
+  // bank, so that bank's filter holds the requested region only if the operation marked it,
+  // which is the same word. The filter then only decides whether the mark enters the
+  // read-modify-write.
   for (genvar path = 0; path < 2; path++) begin : g_check
     for (genvar bank = 0; bank < 8; bank++) begin : g_match
       assign filter_match[path][bank] = filter_valid_q[bank]
@@ -296,31 +303,33 @@ module mru_dirty_log (
                                          == {walk_region[path][16:9], walk_region[path][5:0]});
     end
 
-    assign mark_hit[path]  = filter_match[path][walk_region[path][8:6]];
-    assign mark_same[path] = grant_valid_q
-                          && (grant_bank_q == walk_region[path][8:6])
-                          && (grant_addr_q == walk_region[path][16:9]);
-    assign mark_go[path]   = pending[path]
-                          && !sweep_busy_q
-                          && !(scan_pending_q && (scan_bank_q == walk_region[path][8:6]))
-                          && (mark_same[path]
-                              || !grant_valid_q
-                              || (grant_bank_q != walk_region[path][8:6]));
+    assign mark_hit[path]   = filter_match[path][walk_region[path][8:6]];
+    assign mark_same[path]  = grant_valid_q
+                           && (grant_bank_q == walk_region[path][8:6])
+                           && (grant_addr_q == walk_region[path][16:9]);
+    assign mark_go[path]    = pending[path]
+                           && !sweep_busy_q
+                           && !(scan_pending_q && (scan_bank_q == walk_region[path][8:6]))
+                           && (mark_same[path]
+                               || !later_valid_q
+                               || (later_bank_q != walk_region[path][8:6]));
   end
 
   // A clear waits while the mark report names its region, because the resync walker decided
   // on the clear before it saw that mark. It also waits from a scan request until the bank
   // output of that scan is registered. A clear taken then would free its table entry before
   // the walker masks the word, while the word could still show the region dirty.
-  assign clear_same = grant_valid_q
-                   && (grant_bank_q == clear_region[8:6])
-                   && (grant_addr_q == clear_region[16:9]);
-  assign clear_go   = !sweep_busy_q
-                   && !scan_pending_q
-                   && !scan_read_q
-                   && !scan_load_q
-                   && !(mark_report_valid && (mark_report_region == clear_region))
-                   && (clear_same || !grant_valid_q || (grant_bank_q != clear_region[8:6]));
+  assign clear_same  = grant_valid_q
+                    && (grant_bank_q == clear_region[8:6])
+                    && (grant_addr_q == clear_region[16:9]);
+  assign clear_go    = !sweep_busy_q
+                    && !scan_pending_q
+                    && !scan_read_q
+                    && !scan_load_q
+                    && !(mark_report_valid && (mark_report_region == clear_region))
+                    && (clear_same
+                        || !later_valid_q
+                        || (later_bank_q != clear_region[8:6]));
 
   // ARBITRATION
   // A clear request holds off both walkers, so a mark of its region either reached the resync
@@ -363,63 +372,72 @@ module mru_dirty_log (
   end
 
   // READ STAGE
-  // The arbiter reads its own copy of the stage, so the bank address multiplexers do not load
-  // the grant. The fields load in every cycle and count only with their valid bit.
+  // The arbiter reads its own copies of the read and modify stages, so the bank address
+  // multiplexers do not load the grant. The fields load in every cycle and count only with
+  // their valid bit.
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
       read_valid_q  <= 1'b0;
       grant_valid_q <= 1'b0;
+      later_valid_q <= 1'b0;
     end else begin
       read_valid_q  <= op_rmw;
       grant_valid_q <= op_rmw;
+      later_valid_q <= grant_valid_q;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    read_bank_q    <= op_region[8:6];
-    read_addr_q    <= op_region[16:9];
-    read_bit_q     <= op_region[5:0];
-    read_set_q     <= !clear_valid;
-    read_forward_q <= op_same;
-    grant_bank_q   <= op_region[8:6];
-    grant_addr_q   <= op_region[16:9];
+    read_bank_q   <= op_region[8:6];
+    read_addr_q   <= op_region[16:9];
+    read_bit_q    <= op_region[5:0];
+    read_set_q    <= !clear_valid;
+    read_same_q   <= op_same;
+    grant_bank_q  <= op_region[8:6];
+    grant_addr_q  <= op_region[16:9];
+    later_bank_q  <= grant_bank_q;
   end
 
-  // WRITE STAGE
-  // Each row of four banks has its own copy of the stage, its modify logic and its forward
-  // register, so nothing in the write stage crosses the keep-out between the rows. The fields
-  // load in every cycle and count only with the row's valid bit.
+  // MODIFY AND WRITE STAGES
+  // Each row of four banks has its own copy of the stages and its modify logic, so nothing
+  // after the read stage crosses the keep-out between the rows. The modified word is
+  // registered and written in the next cycle, so the bank's write data comes from a flop too.
+  // The sweep loads its word into the same register. The fields load in every cycle and count
+  // only with the row's valid bit.
   for (genvar row = 0; row < 2; row++) begin : g_row
     always_ff @(posedge core_clk) begin
       if (rst_core) begin
-        write_valid_q[row] <= 1'b0;
+        modify_valid_q[row] <= 1'b0;
       end else begin
-        write_valid_q[row] <= read_valid_q && (read_bank_q[2] == row[0]);
+        modify_valid_q[row] <= read_valid_q && (read_bank_q[2] == row[0]);
       end
     end
 
     always_ff @(posedge core_clk) begin
-      write_pick_q[row]    <= 4'd1 << read_bank_q[1:0];
-      write_addr_q[row]    <= read_addr_q;
-      write_set_q[row]     <= read_set_q ? (64'd1 << read_bit_q) : 64'd0;
-      write_clear_q[row]   <= read_set_q ? 64'd0 : (64'd1 << read_bit_q);
-      write_forward_q[row] <= read_forward_q;
+      modify_pick_q[row]  <= 4'd1 << read_bank_q[1:0];
+      modify_addr_q[row]  <= read_addr_q;
+      modify_set_q[row]   <= read_set_q ? (64'd1 << read_bit_q) : 64'd0;
+      modify_clear_q[row] <= read_set_q ? 64'd0 : (64'd1 << read_bit_q);
+      modify_same_q[row]  <= read_same_q;
     end
 
     always_comb begin
       bank_word[row] = '0;
       for (int pick = 0; pick < 4; pick++) begin
         bank_word[row] = bank_word[row]
-                       | ({64{write_pick_q[row][pick]}} & bank_rdata[row * 4 + pick]);
+                       | ({64{modify_pick_q[row][pick]}} & bank_rdata[row * 4 + pick]);
       end
     end
 
-    assign row_source[row] = write_forward_q[row] ? forward_q[row] : bank_word[row];
-    assign row_word[row]   = (row_source[row] | write_set_q[row]) & ~write_clear_q[row];
+    assign row_source[row] = modify_same_q[row] ? write_data_q[row] : bank_word[row];
+
+    assign row_word[row] = (row_source[row] | modify_set_q[row]) & ~modify_clear_q[row];
 
     always_ff @(posedge core_clk) begin
-      if (write_valid_q[row]) begin
-        forward_q[row] <= row_word[row];
+      if (sweep_write_next) begin
+        write_data_q[row] <= {64{sweep_ones_next}};
+      end else begin
+        write_data_q[row] <= row_word[row];
       end
     end
   end
@@ -475,7 +493,8 @@ module mru_dirty_log (
     end
   end
 
-  assign sweep_write_next = rst_core || (sweep_busy_next && !op_rmw && !read_valid_q);
+  assign sweep_write_next = rst_core
+                         || (sweep_busy_next && !op_rmw && !read_valid_q && !(|modify_valid_q));
 
   always_ff @(posedge core_clk) begin
     sweep_busy_q  <= sweep_busy_next;
@@ -484,12 +503,18 @@ module mru_dirty_log (
     sweep_write_q <= sweep_write_next;
   end
 
-  always_ff @(posedge core_clk) begin
+  always_comb begin
     if (rst_core) begin
-      sweep_ones_q <= 1'b1;
+      sweep_ones_next = 1'b1;
     end else if (log_clear) begin
-      sweep_ones_q <= 1'b0;
+      sweep_ones_next = 1'b0;
+    end else begin
+      sweep_ones_next = sweep_ones_q;
     end
+  end
+
+  always_ff @(posedge core_clk) begin
+    sweep_ones_q <= sweep_ones_next;
   end
 
   assign sweep_busy = sweep_port_q;
@@ -505,7 +530,7 @@ module mru_dirty_log (
 
   assign scan_fire_next = scan_pending_q
                        && !sweep_busy_next
-                       && !(read_valid_q && (read_bank_q == scan_bank_q));
+                       && !bank_write_next[scan_bank_q];
 
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
@@ -565,10 +590,10 @@ module mru_dirty_log (
   // BANK PORTS
   // Enable, write enable and address of every bank are decided a cycle ahead and registered
   // beside the bank. The bank clocks run ahead of the registers, so any gate between a flop and
-  // a bank input costs setup slack. Only the write data is formed in the write cycle, from the
-  // bank's own output.
+  // a bank input costs setup slack, and hold padding on a bank input would sit on its setup
+  // paths too.
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
-    assign bank_write_next[bank] = !rst_core && read_valid_q && (read_bank_q == 3'(bank));
+    assign bank_write_next[bank] = !rst_core && modify_valid_q[bank / 4] && modify_pick_q[bank / 4][bank % 4];
     assign bank_read_next[bank]  = !rst_core && op_rmw && !op_same && (op_region[8:6] == 3'(bank));
     assign bank_scan_next[bank]  = scan_fire_next && (scan_bank_q == 3'(bank));
 
@@ -579,7 +604,7 @@ module mru_dirty_log (
       if (sweep_write_next) begin
         bank_addr_q[bank] <= sweep_addr_next;
       end else if (bank_write_next[bank]) begin
-        bank_addr_q[bank] <= read_addr_q;
+        bank_addr_q[bank] <= modify_addr_q[bank / 4];
       end else if (bank_read_next[bank]) begin
         bank_addr_q[bank] <= op_region[16:9];
       end else begin
@@ -587,7 +612,7 @@ module mru_dirty_log (
       end
     end
 
-    assign bank_wdata[bank] = sweep_write_q ? {64{sweep_ones_q}} : row_word[bank / 4];
+    assign bank_wdata[bank] = write_data_q[bank / 4];
 
     mru_sram_256x64 u_bank (
       .clk   (core_clk),

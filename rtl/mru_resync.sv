@@ -305,7 +305,7 @@ module mru_resync (
   end
 
   // SCAN READ
-  // Two words can be in flight, because a word arrives with scan_data_valid four or more
+  // Two words can be in flight, because a word arrives with scan_data_valid five or more
   // cycles after its request, and the next is requested as one arrives. Once a word with set
   // bits arrives, the words requested after it are dropped when they arrive, and the scan
   // restarts at the word after it when that word has been streamed. No word is requested in a cycle that requests a clear. The table loses that
