@@ -30,6 +30,7 @@ module mru_tracker (
   localparam int GROUPS = (DEPTH + SLOTS - 1) / SLOTS;
   localparam int COPIES = 4;                           // write stage copies, one per quarter
   localparam int SPAN   = (DEPTH + COPIES - 1) / COPIES;
+  localparam int HALF   = (DEPTH + 1) / 2;             // entries per mark select copy
   localparam int LAST_GROUP = (DEPTH - 1) / SLOTS;
   localparam int LAST_SLOT  = (DEPTH - 1) % SLOTS;
 
@@ -38,8 +39,8 @@ module mru_tracker (
 
   // WRITE STAGE
   logic [COPIES-1:0]              write_valid_q;
-  logic [GROUPS-1:0]              write_group_q;
-  logic [SLOTS-1:0]               write_slot_q;
+  logic [COPIES-1:0][GROUPS-1:0]  write_group_q;
+  logic [COPIES-1:0][SLOTS-1:0]   write_slot_q;
   logic [COPIES-1:0][11:0]        write_tag_q;
   logic [COPIES-1:0][16:0]        write_region_q;
 
@@ -48,10 +49,10 @@ module mru_tracker (
   logic [SLOTS-1:0]  tag_slot_q;
   logic [GROUPS-1:0] retire_group_q;   // retire address, copy for the region
   logic [SLOTS-1:0]  retire_slot_q;
-  logic [GROUPS-1:0] mark_group_a_q;
-  logic [SLOTS-1:0]  mark_slot_a_q;
-  logic [GROUPS-1:0] mark_group_b_q;
-  logic [SLOTS-1:0]  mark_slot_b_q;
+  logic [1:0][GROUPS-1:0] mark_group_a_q;   // one copy for each half of the array
+  logic [1:0][SLOTS-1:0]  mark_slot_a_q;
+  logic [1:0][GROUPS-1:0] mark_group_b_q;
+  logic [1:0][SLOTS-1:0]  mark_slot_b_q;
 
   logic [DEPTH-1:0]  tag_select;
   logic [DEPTH-1:0]  retire_select;
@@ -98,12 +99,12 @@ module mru_tracker (
 
   // WRITE STAGE
   // The allocation is registered with its index decoded, so the array's enables and data are
-  // driven from flops beside it. Each quarter of the array has its own copy of the valid bit
-  // and the data, so no flop drives more than a quarter of the entries.
+  // driven from flops beside it. Each quarter of the array has its own copy of the valid bit,
+  // the decoded index and the data, so no flop drives more than a quarter of the entries.
   always_ff @(posedge core_clk) begin
-    write_group_q <= group_of(alloc_index[IW-1:4]);
-    write_slot_q  <= slot_of(alloc_index[3:0]);
     for (int copy = 0; copy < COPIES; copy++) begin
+      write_group_q[copy]  <= group_of(alloc_index[IW-1:4]);
+      write_slot_q[copy]   <= slot_of(alloc_index[3:0]);
       write_valid_q[copy]  <= alloc_valid;
       write_tag_q[copy]    <= alloc_tag;
       write_region_q[copy] <= alloc_region;
@@ -116,8 +117,8 @@ module mru_tracker (
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     always_ff @(posedge core_clk) begin
       if (write_valid_q[entry / SPAN]
-          && write_group_q[entry / SLOTS]
-          && write_slot_q[entry % SLOTS]) begin
+          && write_group_q[entry / SPAN][entry / SLOTS]
+          && write_slot_q[entry / SPAN][entry % SLOTS]) begin
         tag_q[entry]    <= write_tag_q[entry / SPAN];
         region_q[entry] <= write_region_q[entry / SPAN];
       end
@@ -150,17 +151,22 @@ module mru_tracker (
     end
   end
 
+  // Each mark read index is kept twice, one copy for each half of the array.
   always_ff @(posedge core_clk) begin
     if (mark_read_a) begin
-      mark_group_a_q <= group_of(mark_index_a[IW-1:4]);
-      mark_slot_a_q  <= slot_of(mark_index_a[3:0]);
+      for (int half = 0; half < 2; half++) begin
+        mark_group_a_q[half] <= group_of(mark_index_a[IW-1:4]);
+        mark_slot_a_q[half]  <= slot_of(mark_index_a[3:0]);
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (mark_read_b) begin
-      mark_group_b_q <= group_of(mark_index_b[IW-1:4]);
-      mark_slot_b_q  <= slot_of(mark_index_b[3:0]);
+      for (int half = 0; half < 2; half++) begin
+        mark_group_b_q[half] <= group_of(mark_index_b[IW-1:4]);
+        mark_slot_b_q[half]  <= slot_of(mark_index_b[3:0]);
+      end
     end
   end
 
@@ -168,8 +174,10 @@ module mru_tracker (
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_select
     assign tag_select[entry]    = tag_group_q[entry / SLOTS] && tag_slot_q[entry % SLOTS];
     assign retire_select[entry] = retire_group_q[entry / SLOTS] && retire_slot_q[entry % SLOTS];
-    assign mark_select_a[entry] = mark_group_a_q[entry / SLOTS] && mark_slot_a_q[entry % SLOTS];
-    assign mark_select_b[entry] = mark_group_b_q[entry / SLOTS] && mark_slot_b_q[entry % SLOTS];
+    assign mark_select_a[entry] = mark_group_a_q[entry / HALF][entry / SLOTS]
+                               && mark_slot_a_q[entry / HALF][entry % SLOTS];
+    assign mark_select_b[entry] = mark_group_b_q[entry / HALF][entry / SLOTS]
+                               && mark_slot_b_q[entry / HALF][entry % SLOTS];
   end
 
   // READ DATA
