@@ -510,7 +510,7 @@ Bits not listed read 0 and ignore writes. The path state codes are 0 DOWN,
 1 UP_WAIT, 2 LIVE and 3 RETRAIN. PATH_A and PATH_B give the pointers in the
 path's own numbers, so ACK_A is the next number that path A has not
 acknowledged. The ERROR bits are sticky. Writing 1 clears a bit, and an error in
-the cycle of the clear leaves it set. LOG_CLEAR sweeps the log to zeros in 256
+the cycle of the clear leaves it set. LOG_CLEAR sweeps the log to zeros in 257
 core cycles and stalls allocation while it runs.
 
 

@@ -467,7 +467,9 @@ cleared in between would not be marked again. Every mark request, filtered or
 not, is reported to the resync walker.
 
 A core reset sweeps the log to all ones, and the LOG_CLEAR command sweeps it to
-zeros. A sweep writes all eight banks in parallel and takes 256 cycles. A
+zeros. A sweep writes all eight banks in parallel and takes 256 cycles. The
+writes of a LOG_CLEAR sweep start in the cycle after the busy flag rises, once
+no read-modify-write is in flight, so the flag is up for at least 257 cycles. A
 LOG_CLEAR during a sweep restarts it from word 0 with zeros. Marks and clears
 requested during a sweep are held and applied after it.
 

@@ -52,7 +52,7 @@ module mru_dirty_log (
 
   localparam logic [IW-1:0] LAST_INDEX   = IW'(DEPTH - 1);
   localparam logic [IW-1:0] DEPTH_WRAP   = IW'(DEPTH);   // adds DEPTH modulo 2^IW
-  localparam int            QUEUE        = 3;             // regions read ahead per walker
+  localparam int            QUEUE        = 5;             // regions read ahead per walker
 
   // MARK WALKERS
   logic [1:0]           walk_live;
@@ -62,7 +62,9 @@ module mru_dirty_log (
   logic [1:0][15:0]     read_seq_q;      // next line to read from the tracker
   logic [1:0][IW-1:0]   read_index_q;
   logic [1:0][IW-1:0]   read_index_next;
-  logic [1:0]           fetched_q;       // the tracker shows the entry read last cycle
+  logic [1:0][1:0]      asked_q;         // reads on the tracker port, newest in bit 0
+  logic [1:0]           fetched_q;       // the tracker shows the entry read three cycles ago
+  logic [1:0]           mark_read_q;
   logic [1:0]           caught_up_q;
   logic [15:0]          head_seq_q;      // HEAD a cycle late
   logic [IW:0]          head_offset_q;   // HEAD's index less HEAD, modulo 2^(IW+1)
@@ -73,7 +75,7 @@ module mru_dirty_log (
   logic [1:0]           issue;
 
   // MARK QUEUES
-  logic [1:0][1:0]              queue_count_q;
+  logic [1:0][2:0]              queue_count_q;
   logic [1:0][QUEUE-1:0][16:0]  queue_q;         // regions read and not yet taken
   logic [1:0]                   pending;
   logic [1:0][16:0]             walk_region;
@@ -113,8 +115,9 @@ module mru_dirty_log (
   logic [1:0]           modify_valid_q;
   logic [1:0][3:0]      modify_pick_q;   // one-hot bank within the row
   logic [1:0][7:0]      modify_addr_q;
-  logic [1:0][63:0]     modify_set_q;    // bit that the operation sets
-  logic [1:0][63:0]     modify_clear_q;  // bit that the operation clears
+  logic [1:0][5:0]      modify_bit_q;
+  logic [1:0]           modify_set_q;
+  logic [1:0][63:0]     modify_mask;
   logic [1:0]           modify_same_q;
   logic [1:0][63:0]     bank_word;       // read word of the row's bank
   logic [1:0][63:0]     row_source;
@@ -149,9 +152,9 @@ module mru_dirty_log (
   logic                 scan_mux_q;      // the row registers hold the word
   logic                 scan_valid_q;
   logic [1:0][3:0]      scan_pick_q;     // one-hot bank within each row
-  logic [2:0]           scan_high_q;     // the word is in the upper row, one bit per stage
+  logic [3:0]           scan_high_q;     // the word is in the upper row, one bit per stage
   logic [1:0][63:0]     scan_row_q;      // word read in each row
-  logic [63:0]          scan_data_q;
+  logic [1:0][63:0]     scan_out_q;      // word of each row on its way out
 
   // BANKS
   logic [7:0]           bank_write_next;
@@ -191,15 +194,14 @@ module mru_dirty_log (
 
   // WALKERS
   // A walker reads the tracker ahead of its marks and queues the regions, so the arbiter
-  // starts from flops beside the log. A read is issued only while the queue has room for it
-  // and for the read still on the tracker port, without counting this cycle's take, so the
-  // arbiter reaches no pointer. Three entries keep one mark per cycle. The tracker is given
-  // the index of the next cycle, and it sees a new entry only from the cycle after the
-  // allocation, so a walker reads behind HEAD as it was a cycle earlier.
+  // starts from flops beside the log. A tracker read takes three cycles. A read is issued
+  // only while the queue has room for it and for the reads still on the tracker port, without
+  // counting this cycle's take, so the arbiter reaches no pointer. Five entries keep one mark
+  // per cycle. The tracker sees a new entry only from the cycle after the allocation, so a
+  // walker reads behind HEAD as it was a cycle earlier.
   for (genvar path = 0; path < 2; path++) begin : g_walker
-    assign space[path] = (queue_count_q[path] == 2'd0)
-                      || (queue_count_q[path] == 2'd1)
-                      || ((queue_count_q[path] == 2'd2) && !fetched_q[path]);
+    assign space[path] = ({1'b0, queue_count_q[path]} + {3'd0, asked_q[path][0]}
+                          + {3'd0, asked_q[path][1]} + {3'd0, fetched_q[path]}) < 4'(QUEUE);
     assign issue[path] = !walk_live[path]
                       && (read_seq_q[path] != head_seq_q)
                       && space[path];
@@ -223,14 +225,17 @@ module mru_dirty_log (
         mark_seq_q[path]   <= 16'd0;
         read_seq_q[path]   <= 16'd0;
         read_index_q[path] <= read_index_next[path];
+        asked_q[path]      <= 2'b00;
         fetched_q[path]    <= 1'b0;
       end else if (walk_live[path]) begin
         mark_seq_q[path]   <= walk_ack[path];
         read_seq_q[path]   <= walk_ack[path];
         read_index_q[path] <= read_index_next[path];
+        asked_q[path]      <= 2'b00;
         fetched_q[path]    <= 1'b0;
       end else begin
-        fetched_q[path]    <= issue[path];
+        asked_q[path]      <= {asked_q[path][0], issue[path]};
+        fetched_q[path]    <= asked_q[path][1];
         read_index_q[path] <= read_index_next[path];
         if (issue[path]) begin
           read_seq_q[path] <= read_seq_q[path] + 16'd1;
@@ -252,36 +257,41 @@ module mru_dirty_log (
     // MARK QUEUE
     always_ff @(posedge core_clk) begin
       if (rst_core || walk_live[path]) begin
-        queue_count_q[path] <= 2'd0;
+        queue_count_q[path] <= 3'd0;
       end else begin
-        queue_count_q[path] <= queue_count_q[path] + {1'b0, fetched_q[path]} - {1'b0, take[path]};
+        queue_count_q[path] <= queue_count_q[path] + {2'd0, fetched_q[path]} - {2'd0, take[path]};
       end
     end
 
     for (genvar slot = 0; slot < QUEUE; slot++) begin : g_slot
       always_ff @(posedge core_clk) begin
         if (take[path]) begin
-          if (fetched_q[path] && (queue_count_q[path] == 2'(slot + 1))) begin
+          if (fetched_q[path] && (queue_count_q[path] == 3'(slot + 1))) begin
             queue_q[path][slot] <= tracker_region[path];
           end else if (slot < QUEUE - 1) begin
             queue_q[path][slot] <= queue_q[path][(slot + 1) % QUEUE];
           end
-        end else if (fetched_q[path] && (queue_count_q[path] == 2'(slot))) begin
+        end else if (fetched_q[path] && (queue_count_q[path] == 3'(slot))) begin
           queue_q[path][slot] <= tracker_region[path];
         end
       end
     end
 
     assign walk_region[path] = queue_q[path][0];
-    assign pending[path] = (queue_count_q[path] != 2'd0);
+    assign pending[path] = (queue_count_q[path] != 3'd0);
   end
 
-  // The tracker takes the next index whenever it moves, and during a core reset, so that its
-  // register holds the walker's index before the first read.
-  assign mark_read_a      = rst_core || walk_live[0] || issue[0];
-  assign mark_read_b      = rst_core || walk_live[1] || issue[1];
-  assign mark_index_a     = read_index_next[0];
-  assign mark_index_b     = read_index_next[1];
+  // The tracker takes the index from the walker's register a cycle after it moves, and during
+  // a core reset, so no walker decision crosses to the tracker in the cycle it is made.
+  always_ff @(posedge core_clk) begin
+    mark_read_q[0] <= rst_core || walk_live[0] || issue[0];
+    mark_read_q[1] <= rst_core || walk_live[1] || issue[1];
+  end
+
+  assign mark_read_a      = mark_read_q[0];
+  assign mark_read_b      = mark_read_q[1];
+  assign mark_index_a     = read_index_q[0];
+  assign mark_index_b     = read_index_q[1];
   assign mark_seq_a       = mark_seq_q[0];
   assign mark_seq_b       = mark_seq_q[1];
   assign mark_caught_up_a = caught_up_q[0];
@@ -416,8 +426,8 @@ module mru_dirty_log (
     always_ff @(posedge core_clk) begin
       modify_pick_q[row]  <= 4'd1 << read_bank_q[1:0];
       modify_addr_q[row]  <= read_addr_q;
-      modify_set_q[row]   <= read_set_q ? (64'd1 << read_bit_q) : 64'd0;
-      modify_clear_q[row] <= read_set_q ? 64'd0 : (64'd1 << read_bit_q);
+      modify_bit_q[row]   <= read_bit_q;
+      modify_set_q[row]   <= read_set_q;
       modify_same_q[row]  <= read_same_q;
     end
 
@@ -431,7 +441,9 @@ module mru_dirty_log (
 
     assign row_source[row] = modify_same_q[row] ? write_data_q[row] : bank_word[row];
 
-    assign row_word[row] = (row_source[row] | modify_set_q[row]) & ~modify_clear_q[row];
+    assign modify_mask[row] = 64'd1 << modify_bit_q[row];
+    assign row_word[row]    = modify_set_q[row] ? (row_source[row] | modify_mask[row])
+                                                : (row_source[row] & ~modify_mask[row]);
 
     always_ff @(posedge core_clk) begin
       if (sweep_write_next) begin
@@ -493,8 +505,10 @@ module mru_dirty_log (
     end
   end
 
+  // A sweep writes from the cycle after its flag is set, when no grant can be in flight, so the
+  // bank registers do not wait for the arbiter.
   assign sweep_write_next = rst_core
-                         || (sweep_busy_next && !op_rmw && !read_valid_q && !(|modify_valid_q));
+                         || (sweep_busy_q && sweep_busy_next && !read_valid_q && !(|modify_valid_q));
 
   always_ff @(posedge core_clk) begin
     sweep_busy_q  <= sweep_busy_next;
@@ -523,7 +537,8 @@ module mru_dirty_log (
   // A scan request is registered and reads its bank in the first cycle that the write stage
   // leaves free. The arbiter grants no read of that bank while the request waits, so the wait
   // is at most a cycle. The word is registered in its row beside the banks and once more on
-  // the way out, so no bank output crosses the keep-out in the cycle it is read. A new request
+  // the way out, with the row chosen after that, so neither the bank output nor the row
+  // register crosses the keep-out to the walker in one cycle. A new request
   // is taken as soon as the last one has read its bank.
   assign scan_ready = !sweep_busy_q && !scan_pending_q;
   assign scan_take  = scan_valid && scan_ready;
@@ -564,7 +579,7 @@ module mru_dirty_log (
   end
 
   always_ff @(posedge core_clk) begin
-    scan_high_q[2:1] <= scan_high_q[1:0];
+    scan_high_q[3:1] <= scan_high_q[2:0];
   end
 
   for (genvar row = 0; row < 2; row++) begin : g_scan_row
@@ -580,12 +595,12 @@ module mru_dirty_log (
 
   always_ff @(posedge core_clk) begin
     if (scan_mux_q) begin
-      scan_data_q <= scan_high_q[2] ? scan_row_q[1] : scan_row_q[0];
+      scan_out_q <= scan_row_q;
     end
   end
 
   assign scan_data_valid = scan_valid_q;
-  assign scan_data       = scan_data_q;
+  assign scan_data       = scan_high_q[3] ? scan_out_q[1] : scan_out_q[0];
 
   // BANK PORTS
   // Enable, write enable and address of every bank are decided a cycle ahead and registered
@@ -605,10 +620,10 @@ module mru_dirty_log (
         bank_addr_q[bank] <= sweep_addr_next;
       end else if (bank_write_next[bank]) begin
         bank_addr_q[bank] <= modify_addr_q[bank / 4];
-      end else if (bank_read_next[bank]) begin
-        bank_addr_q[bank] <= op_region[16:9];
-      end else begin
+      end else if (bank_scan_next[bank]) begin
         bank_addr_q[bank] <= scan_addr_q;
+      end else begin
+        bank_addr_q[bank] <= op_region[16:9];
       end
     end
 

@@ -62,6 +62,10 @@ module mru_tracker (
   logic [16:0]       retire_region_next;
   logic [16:0]       mark_region_a_next;
   logic [16:0]       mark_region_b_next;
+  logic [GROUPS-1:0][16:0] mark_part_a;     // selected entry within each group, or zero
+  logic [GROUPS-1:0][16:0] mark_part_b;
+  logic [GROUPS-1:0][16:0] mark_part_a_q;
+  logic [GROUPS-1:0][16:0] mark_part_b_q;
 
   // INDEX DECODE
   function automatic logic [GROUPS-1:0] group_of(logic [IW-5:0] high);
@@ -128,9 +132,11 @@ module mru_tracker (
   // READ PORTS
   // Every read port holds its index as a one-hot group and slot, then registers the entry it
   // selects, so both the select tree and the wire to the reader start from flops. The mark
-  // walkers give the index of their next read a cycle ahead. An index given in the cycle after
-  // the allocation already reads the new entry, because the array is written as that index is
-  // registered.
+  // walkers give the index of a read from their own register, a cycle after they issue it. A
+  // mark read registers the selected entry within each group first and joins the groups in the
+  // next cycle, so its region comes two cycles after the index is registered. An index given
+  // in the cycle after the allocation already reads the new entry, because the array is
+  // written as that index is registered.
 
   // RETIRE POINTER
   // Retire reads are in ring order, so the port keeps its own pointer and steps it on each
@@ -184,13 +190,29 @@ module mru_tracker (
   always_comb begin
     retire_tag_next    = '0;
     retire_region_next = '0;
-    mark_region_a_next = '0;
-    mark_region_b_next = '0;
+    mark_part_a        = '0;
+    mark_part_b        = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       retire_tag_next    = retire_tag_next    | ({12{tag_select[entry]}} & tag_q[entry]);
       retire_region_next = retire_region_next | ({17{retire_select[entry]}} & region_q[entry]);
-      mark_region_a_next = mark_region_a_next | ({17{mark_select_a[entry]}} & region_q[entry]);
-      mark_region_b_next = mark_region_b_next | ({17{mark_select_b[entry]}} & region_q[entry]);
+      mark_part_a[entry / SLOTS] = mark_part_a[entry / SLOTS]
+                                 | ({17{mark_select_a[entry]}} & region_q[entry]);
+      mark_part_b[entry / SLOTS] = mark_part_b[entry / SLOTS]
+                                 | ({17{mark_select_b[entry]}} & region_q[entry]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    mark_part_a_q <= mark_part_a;
+    mark_part_b_q <= mark_part_b;
+  end
+
+  always_comb begin
+    mark_region_a_next = '0;
+    mark_region_b_next = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      mark_region_a_next = mark_region_a_next | mark_part_a_q[group];
+      mark_region_b_next = mark_region_b_next | mark_part_b_q[group];
     end
   end
 
