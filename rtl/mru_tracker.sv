@@ -28,7 +28,7 @@ module mru_tracker (
   localparam int DEPTH  = mru_pkg::TRACKER_DEPTH;
   localparam int SLOTS  = 16;                          // entries per group
   localparam int GROUPS = (DEPTH + SLOTS - 1) / SLOTS;
-  localparam int COPIES = 4;                           // write stage copies, one per quarter
+  localparam int COPIES = 8;                           // write stage copies, one per eighth
   localparam int SPAN   = (DEPTH + COPIES - 1) / COPIES;
   localparam int HALF   = (DEPTH + 1) / 2;             // entries per mark select copy
   localparam int LAST_GROUP = (DEPTH - 1) / SLOTS;
@@ -103,8 +103,8 @@ module mru_tracker (
 
   // WRITE STAGE
   // The allocation is registered with its index decoded, so the array's enables and data are
-  // driven from flops beside it. Each quarter of the array has its own copy of the valid bit,
-  // the decoded index and the data, so no flop drives more than a quarter of the entries.
+  // driven from flops beside it. Each eighth of the array has its own copy of the valid bit,
+  // the decoded index and the data, so no flop drives more than an eighth of the entries.
   always_ff @(posedge core_clk) begin
     for (int copy = 0; copy < COPIES; copy++) begin
       write_group_q[copy]  <= group_of(alloc_index[IW-1:4]);
