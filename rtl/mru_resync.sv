@@ -56,7 +56,13 @@ module mru_resync (
   logic [ENTRIES-1:0]        entry_done_q;
   logic [ENTRIES-1:0][15:0]  entry_hold_q;     // HEAD when the copy completed
   logic [ENTRIES-1:0]        entry_passed_q;   // RETIRE has reached entry_hold_q
-  logic [ENTRIES-1:0][15:0]  entry_lag;
+  logic [ENTRIES-1:0][15:0]  entry_lag;        // next RETIRE less the present hold point
+  logic [15:0]               head_lag;         // next RETIRE less HEAD
+  logic [ENTRIES-1:0]        kept_reached_q;   // next RETIRE reaches the present hold point
+  logic                      head_reached_q;   // next RETIRE reaches HEAD
+  logic [ENTRIES-1:0]        renewed_q;        // the hold point took HEAD last cycle
+  logic [ENTRIES-1:0]        reached;          // RETIRE has reached entry_hold_q
+  logic [15:0]               retire_seq_next;
   logic [ENTRIES-1:0]        passing;          // entry_passed_q of the next cycle
   logic [ENTRIES-1:0]        due;              // released in the next cycle unless a done comes
   logic [ENTRIES-1:0]        mark_hit;
@@ -142,6 +148,13 @@ module mru_resync (
 
   assign running = resync_en_q && live_a_q && live_b_q;
 
+  assign retire_seq_next = rst_core ? 16'd0 : (retire_seq_q + {15'd0, retire_step});
+  assign head_lag        = retire_seq_next - head_seq;
+
+  always_ff @(posedge core_clk) begin
+    head_reached_q <= !head_lag[15];
+  end
+
   // COMPLETION INPUT
   always_ff @(posedge core_clk) begin
     if (rst_core) begin
@@ -170,8 +183,8 @@ module mru_resync (
       done_hit[entry]   = done_valid_q && entry_valid_q[entry]
                        && (entry_region_q[entry] == done_number_q);
       word_hit[entry]   = entry_valid_q[entry] && (entry_region_q[entry][16:6] == flight_index_q[0]);
-      entry_lag[entry]  = retire_seq_q - entry_hold_q[entry];
-      due[entry]        = entry_valid_q[entry] && entry_done_q[entry] && !entry_lag[entry][15];
+      reached[entry]    = renewed_q[entry] ? head_reached_q : kept_reached_q[entry];
+      due[entry]        = entry_valid_q[entry] && entry_done_q[entry] && reached[entry];
       passing[entry]    = due[entry] && !done_hit[entry];
       releasable[entry] = entry_valid_q[entry] && entry_done_q[entry] && entry_passed_q[entry];
     end
@@ -282,6 +295,16 @@ module mru_resync (
       if (done_hit[entry]) begin
         entry_hold_q[entry] <= head_seq;
       end
+    end
+
+    // The hold comparison is made a cycle ahead on the next RETIRE, for the present hold point
+    // and for HEAD, and the one that the hold point takes is picked from flops. The release
+    // choice then starts from flops and no subtraction waits for the done match.
+    assign entry_lag[entry] = retire_seq_next - entry_hold_q[entry];
+
+    always_ff @(posedge core_clk) begin
+      kept_reached_q[entry] <= !entry_lag[entry][15];
+      renewed_q[entry]      <= done_hit[entry];
     end
 
     // A later completion for the same entry moves its hold point, so the stale comparison is
