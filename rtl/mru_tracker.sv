@@ -28,8 +28,9 @@ module mru_tracker (
   localparam int DEPTH  = mru_pkg::TRACKER_DEPTH;
   localparam int SLOTS  = 16;                          // entries per group
   localparam int GROUPS = (DEPTH + SLOTS - 1) / SLOTS;
-  localparam int COPIES = 4;                           // write stage copies, one per quarter
+  localparam int COPIES = 8;                           // write stage copies, one per eighth
   localparam int SPAN   = (DEPTH + COPIES - 1) / COPIES;
+  localparam int HALF   = (DEPTH + 1) / 2;             // entries per mark select copy
   localparam int LAST_GROUP = (DEPTH - 1) / SLOTS;
   localparam int LAST_SLOT  = (DEPTH - 1) % SLOTS;
 
@@ -38,8 +39,8 @@ module mru_tracker (
 
   // WRITE STAGE
   logic [COPIES-1:0]              write_valid_q;
-  logic [GROUPS-1:0]              write_group_q;
-  logic [SLOTS-1:0]               write_slot_q;
+  logic [COPIES-1:0][GROUPS-1:0]  write_group_q;
+  logic [COPIES-1:0][SLOTS-1:0]   write_slot_q;
   logic [COPIES-1:0][11:0]        write_tag_q;
   logic [COPIES-1:0][16:0]        write_region_q;
 
@@ -48,10 +49,10 @@ module mru_tracker (
   logic [SLOTS-1:0]  tag_slot_q;
   logic [GROUPS-1:0] retire_group_q;   // retire address, copy for the region
   logic [SLOTS-1:0]  retire_slot_q;
-  logic [GROUPS-1:0] mark_group_a_q;
-  logic [SLOTS-1:0]  mark_slot_a_q;
-  logic [GROUPS-1:0] mark_group_b_q;
-  logic [SLOTS-1:0]  mark_slot_b_q;
+  logic [1:0][GROUPS-1:0] mark_group_a_q;   // one copy for each half of the array
+  logic [1:0][SLOTS-1:0]  mark_slot_a_q;
+  logic [1:0][GROUPS-1:0] mark_group_b_q;
+  logic [1:0][SLOTS-1:0]  mark_slot_b_q;
 
   logic [DEPTH-1:0]  tag_select;
   logic [DEPTH-1:0]  retire_select;
@@ -61,6 +62,10 @@ module mru_tracker (
   logic [16:0]       retire_region_next;
   logic [16:0]       mark_region_a_next;
   logic [16:0]       mark_region_b_next;
+  logic [GROUPS-1:0][16:0] mark_part_a;     // selected entry within each group, or zero
+  logic [GROUPS-1:0][16:0] mark_part_b;
+  logic [GROUPS-1:0][16:0] mark_part_a_q;
+  logic [GROUPS-1:0][16:0] mark_part_b_q;
 
   // INDEX DECODE
   function automatic logic [GROUPS-1:0] group_of(logic [IW-5:0] high);
@@ -98,12 +103,12 @@ module mru_tracker (
 
   // WRITE STAGE
   // The allocation is registered with its index decoded, so the array's enables and data are
-  // driven from flops beside it. Each quarter of the array has its own copy of the valid bit
-  // and the data, so no flop drives more than a quarter of the entries.
+  // driven from flops beside it. Each eighth of the array has its own copy of the valid bit,
+  // the decoded index and the data, so no flop drives more than an eighth of the entries.
   always_ff @(posedge core_clk) begin
-    write_group_q <= group_of(alloc_index[IW-1:4]);
-    write_slot_q  <= slot_of(alloc_index[3:0]);
     for (int copy = 0; copy < COPIES; copy++) begin
+      write_group_q[copy]  <= group_of(alloc_index[IW-1:4]);
+      write_slot_q[copy]   <= slot_of(alloc_index[3:0]);
       write_valid_q[copy]  <= alloc_valid;
       write_tag_q[copy]    <= alloc_tag;
       write_region_q[copy] <= alloc_region;
@@ -116,8 +121,8 @@ module mru_tracker (
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     always_ff @(posedge core_clk) begin
       if (write_valid_q[entry / SPAN]
-          && write_group_q[entry / SLOTS]
-          && write_slot_q[entry % SLOTS]) begin
+          && write_group_q[entry / SPAN][entry / SLOTS]
+          && write_slot_q[entry / SPAN][entry % SLOTS]) begin
         tag_q[entry]    <= write_tag_q[entry / SPAN];
         region_q[entry] <= write_region_q[entry / SPAN];
       end
@@ -127,9 +132,11 @@ module mru_tracker (
   // READ PORTS
   // Every read port holds its index as a one-hot group and slot, then registers the entry it
   // selects, so both the select tree and the wire to the reader start from flops. The mark
-  // walkers give the index of their next read a cycle ahead. An index given in the cycle after
-  // the allocation already reads the new entry, because the array is written as that index is
-  // registered.
+  // walkers give the index of a read from their own register, a cycle after they issue it. A
+  // mark read registers the selected entry within each group first and joins the groups in the
+  // next cycle, so its region comes two cycles after the index is registered. An index given
+  // in the cycle after the allocation already reads the new entry, because the array is
+  // written as that index is registered.
 
   // RETIRE POINTER
   // Retire reads are in ring order, so the port keeps its own pointer and steps it on each
@@ -150,17 +157,22 @@ module mru_tracker (
     end
   end
 
+  // Each mark read index is kept twice, one copy for each half of the array.
   always_ff @(posedge core_clk) begin
     if (mark_read_a) begin
-      mark_group_a_q <= group_of(mark_index_a[IW-1:4]);
-      mark_slot_a_q  <= slot_of(mark_index_a[3:0]);
+      for (int half = 0; half < 2; half++) begin
+        mark_group_a_q[half] <= group_of(mark_index_a[IW-1:4]);
+        mark_slot_a_q[half]  <= slot_of(mark_index_a[3:0]);
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (mark_read_b) begin
-      mark_group_b_q <= group_of(mark_index_b[IW-1:4]);
-      mark_slot_b_q  <= slot_of(mark_index_b[3:0]);
+      for (int half = 0; half < 2; half++) begin
+        mark_group_b_q[half] <= group_of(mark_index_b[IW-1:4]);
+        mark_slot_b_q[half]  <= slot_of(mark_index_b[3:0]);
+      end
     end
   end
 
@@ -168,21 +180,39 @@ module mru_tracker (
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_select
     assign tag_select[entry]    = tag_group_q[entry / SLOTS] && tag_slot_q[entry % SLOTS];
     assign retire_select[entry] = retire_group_q[entry / SLOTS] && retire_slot_q[entry % SLOTS];
-    assign mark_select_a[entry] = mark_group_a_q[entry / SLOTS] && mark_slot_a_q[entry % SLOTS];
-    assign mark_select_b[entry] = mark_group_b_q[entry / SLOTS] && mark_slot_b_q[entry % SLOTS];
+    assign mark_select_a[entry] = mark_group_a_q[entry / HALF][entry / SLOTS]
+                               && mark_slot_a_q[entry / HALF][entry % SLOTS];
+    assign mark_select_b[entry] = mark_group_b_q[entry / HALF][entry / SLOTS]
+                               && mark_slot_b_q[entry / HALF][entry % SLOTS];
   end
 
   // READ DATA
   always_comb begin
     retire_tag_next    = '0;
     retire_region_next = '0;
-    mark_region_a_next = '0;
-    mark_region_b_next = '0;
+    mark_part_a        = '0;
+    mark_part_b        = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
       retire_tag_next    = retire_tag_next    | ({12{tag_select[entry]}} & tag_q[entry]);
       retire_region_next = retire_region_next | ({17{retire_select[entry]}} & region_q[entry]);
-      mark_region_a_next = mark_region_a_next | ({17{mark_select_a[entry]}} & region_q[entry]);
-      mark_region_b_next = mark_region_b_next | ({17{mark_select_b[entry]}} & region_q[entry]);
+      mark_part_a[entry / SLOTS] = mark_part_a[entry / SLOTS]
+                                 | ({17{mark_select_a[entry]}} & region_q[entry]);
+      mark_part_b[entry / SLOTS] = mark_part_b[entry / SLOTS]
+                                 | ({17{mark_select_b[entry]}} & region_q[entry]);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    mark_part_a_q <= mark_part_a;
+    mark_part_b_q <= mark_part_b;
+  end
+
+  always_comb begin
+    mark_region_a_next = '0;
+    mark_region_b_next = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      mark_region_a_next = mark_region_a_next | mark_part_a_q[group];
+      mark_region_b_next = mark_region_b_next | mark_part_b_q[group];
     end
   end
 
