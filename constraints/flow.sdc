@@ -26,7 +26,7 @@ set_false_path -from [get_ports scan_en]
 
 # DIVIDER SYNC HOLD
 # In shift the core clock reaches only the divider, so sign-off counts the
-# sync pulse's budget from the divider's own early registers. The layout pads
-# it against the clk_core edge at the pin, which covers both modes.
-set_input_delay -clock clk_core -min 0 [get_ports clk_div_sync]
-
+# sync pulse's budget from the divider's own registers, which the tree
+# clocks up to about 100 ps before the core registers' mean. The layout
+# takes the minimum input delay 100 ps early to cover both modes.
+set_input_delay {*}[at_mean_arrival clk_core] -min -100 [get_ports clk_div_sync]

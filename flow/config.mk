@@ -46,7 +46,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 # The constraints are read again once the tree is built, because the port
 # budgets follow it, and setup and hold are repaired then at both corners.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_DIR)/cts_wires.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export PROJECT_SDC           := $(SDC_FILE)

@@ -1,3 +1,22 @@
+# ROOT MUX SELECTS
+# The select inverter of each root mux is constant in the layout's
+# constraints, so placement leaves it where it falls, and the tree builder
+# moves the AO22 towards the sinks. It goes beside its AO22 once the tree
+# is built, so that the select edge stays sharp in shift.
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![string match *u_mux_*.u_select_inverter $name]} {
+    continue
+  }
+  set select [[ord::get_db_block] findInst [string range $name 0 end-9]]
+  if {$select eq "NULL"} {
+    utl::error FLW 941 "No AO22 beside $name"
+  }
+  lassign [$select getLocation] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
+}
+detailed_placement
+
 # SRAM CLOCK PINS AHEAD
 # Each SRAM is clocked about 40 ps before the registers that feed its
 # address, which gives its 50 ps input hold and its read path to the flit
@@ -78,6 +97,38 @@ foreach pass {1 2} {
     lappend lead_report [list $name $feeders $levels]
   }
 }
+detailed_placement
+
+# SCAN CLOCK TO THE DIVIDED ROOTS
+# In shift the divided roots take scan_clk without the divider's gate, so
+# their registers would clock a gate delay ahead of the core registers and
+# the crossings would miss hold. Buffers on their scan_clk branch, as long as
+# the gate path in func, keep the trees in step in both modes. scan_clk is a
+# clock only while they are chosen.
+proc pin_arrival {name} {
+  get_property [get_pins $name] arrival_max_rise
+}
+
+set core_mux u_clock_reset.u_mux_core.u_select
+unset_case_analysis [get_ports scan_clk]
+create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_probe]
+foreach divided {div2 div4} {
+  set mux u_clock_reset.u_mux_$divided.u_select
+  set lag [expr {[pin_arrival $mux/A1] - [pin_arrival $core_mux/A1]}]
+  set location [lmap value [[$block findInst $mux] getLocation] {expr {double($value) / $dbu}}]
+  set count 0
+  while {[pin_arrival $mux/B1] - [pin_arrival $core_mux/B1] < $lag - 8.0 && $count < 12} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $mux/B1] -location $location \
+      -buffer_name scan_clk_${divided}_delay -net_name scan_clk_${divided}
+    estimate_parasitics -placement
+    incr count
+  }
+  utl::report [format "Scan clock to the %s root: %d buffers for a gate path of %.1f ps, now %.1f ps" \
+                 $divided $count $lag [expr {[pin_arrival $mux/B1] - [pin_arrival $core_mux/B1]}]]
+}
+delete_clock [get_clocks scan_probe]
+set_case_analysis 0 [get_ports scan_clk]
 detailed_placement
 
 # REPAIR ON THE TREE

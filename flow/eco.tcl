@@ -15,7 +15,7 @@ proc extract_both_corners {} {
 define_process_corner -ext_model_index 0 X
 extract_both_corners
 
-# NETS AND CELLS BEFORE THE REPAIR
+# STATE OF THE LAYOUT
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -37,71 +37,88 @@ proc cell_places {block} {
   return $places
 }
 
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
-utl::report [format "ECO: setup %.1f ps, hold %.1f ps before repair" \
-               [sta::time_sta_ui $setup_before] [sta::time_sta_ui $hold_before]]
-
-# REPAIR
-# Slew and capacitance are repaired as well as setup and hold. Fillers leave
-# first, so that new and resized cells find room. Every net whose pins
-# changed, and every net of a moved cell, loses its wires and is routed
-# again; the rest keep theirs.
-set pins_before [net_pins $block]
-set places_before [cell_places $block]
-
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-set extra [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
-  -skip_pin_swap -skip_gate_cloning {*}$extra
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$extra
-detailed_placement
-
-set pins_after [net_pins $block]
-set touched [dict create]
-dict for {name pins} $pins_after {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name 1
-  }
+proc misses {} {
+  list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]
 }
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places_before $name]
-      && [dict get $places_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] 1
+
+proc report_misses {when values} {
+  lassign $values setup hold slews capacitances
+  utl::report [format "ECO %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
+                 $when [sta::time_sta_ui $setup] [sta::time_sta_ui $hold] $slews $capacitances]
+}
+
+proc clean {values} {
+  lassign $values setup hold slews capacitances
+  expr {$setup >= 0 && $hold >= 0 && $slews == 0 && $capacitances == 0}
+}
+
+# REPAIR ROUND
+# Slew and capacitance are repaired first, then setup and hold. Fillers
+# leave, so that new and resized cells find room. Every net whose pins
+# changed, and every net of a moved cell, loses its wires and is routed
+# again; the rest keep theirs. A rerouted net can break a limit again, so
+# rounds repeat until the extracted layout is clean.
+proc repair_round {block round} {
+  set pins_before [net_pins $block]
+  set places_before [cell_places $block]
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  set extra [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+    -skip_pin_swap -skip_gate_cloning {*}$extra
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$extra
+  detailed_placement
+
+  set touched [dict create]
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name 1
     }
   }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places_before $name]
+        && [dict get $places_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
   }
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::report "ECO round $round: [dict size $touched] nets to route again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  extract_both_corners
 }
-utl::report "ECO: [dict size $touched] nets to route again"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-extract_both_corners
+set start [misses]
+report_misses "before repair" $start
+set result $start
+for {set round 1} {$round <= 3 && ![clean $result]} {incr round} {
+  repair_round $block $round
+  set result [misses]
+  report_misses "after round $round" $result
+}
 
 # RESULT
 # A repair that leaves both setup and hold worse is not kept.
-set setup_after [sta::worst_slack_cmd max]
-set hold_after [sta::worst_slack_cmd min]
-utl::report [format "ECO: setup %.1f ps, hold %.1f ps after repair" \
-               [sta::time_sta_ui $setup_after] [sta::time_sta_ui $hold_after]]
 stage_summary 5_4_eco
-if {$setup_after < $setup_before && $hold_after < $hold_before} {
+if {[lindex $result 0] < [lindex $start 0] && [lindex $result 1] < [lindex $start 1]} {
   utl::warn FLW 950 "ECO made setup and hold worse, the routed database stays as it was"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
 } else {
