@@ -82,7 +82,7 @@ place: floorplan
 cts: place
 	$(call pnr_stage,cts,place,\
 	  $(pnr_common) && $(call pnr_section,CLOCK TREE) && cat $(PNR_SDC_FILES) && echo "$(PNR_CTS_ARGS)" && \
-	  cat $(PNR_ROOT)/flow/cts_wires.tcl $(PNR_ROOT)/flow/cts_finish.tcl,\
+	  cat $(PNR_ROOT)/flow/cts_prepare.tcl $(PNR_ROOT)/flow/cts_finish.tcl,\
 	  $(PNR_RESULTS)/4_cts.odb,\
 	  $(PNR_ORFS) do-cts \
 	    CTS_ARGS="-sink_clustering_enable -repair_clock_nets -buf_list {$(pnr_cts_buffers)} $(PNR_CTS_ARGS)")
@@ -138,7 +138,7 @@ views: finish
 	  cp $(PNR_RESULTS)/6_final.gds $(PNR_VIEWS)/sunward_mru.gds && \
 	  cp $(PNR_RESULTS)/6_final.v $(PNR_VIEWS)/sunward_mru.v && \
 	  cp $(PNR_RESULTS)/6_final.spef $(PNR_VIEWS)/sunward_mru.spef && \
-	  cp $(PNR_ROOT)/constraints/*.sdc $(PNR_VIEWS)/ && \
+	  cp $(addprefix $(PNR_ROOT)/constraints/,func.sdc shift.sdc clocks.sdc electrical.sdc resets.sdc) $(PNR_VIEWS)/ && \
 	  ls $(PNR_VIEWS)/sunward_mru_slow.lib $(PNR_VIEWS)/sunward_mru_typical.lib $(PNR_VIEWS)/sunward_mru.lef)
 
 picture: place
