@@ -11,7 +11,7 @@ PNR_ROOT   := $(ROOT)
 SIGNOFF_CONFIG = signoff/sunward_mru.toml
 SIGNOFF_OUT    = build/signoff
 
-.PHONY: all ci function early signoff clean
+.PHONY: all layout power_sources ci function early signoff clean
 
 all: place
 
@@ -22,7 +22,16 @@ pnr_import: synth
 include tb/bench.mk
 include tools/tools.mk
 include scripts/check_floorplan.mk
+include scripts/clock_report.mk
 include model/murphi/model.mk
+
+# LAYOUT
+# The whole layout to GDS with its hand-off views, its picture and the supply
+# feed points for the drop analysis.
+layout: finish views picture_final power_sources
+
+power_sources: finish
+	python3 scripts/power_sources.py --def $(PNR_RESULTS)/6_final.def --out signoff/sunward_mru.power.toml
 
 # FUNCTION
 function:
@@ -37,7 +46,7 @@ ci: function place check_floorplan check_floorplan_bad early
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_RESULTS)/3_place.v SCAN=1
 
 # FULL SIGN-OFF
-signoff:
+signoff: layout
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
 
 clean:

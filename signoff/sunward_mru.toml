@@ -1,4 +1,4 @@
-include = "signoff/sunward_mru.limits.toml"
+include = ["signoff/sunward_mru.limits.toml", "signoff/sunward_mru.power.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,5 @@
+create_clock -name clk_core -period 939.8 [get_ports clk_core]
+create_generated_clock -name clk_div2 -source [get_ports clk_core] -edges {1 2 5} [get_pins u_div2_buffer_9/Y]
+create_generated_clock -name clk_div4 -source [get_ports clk_core] -edges {1 2 9} [get_pins u_div4_buffer_0/Y]
+set_input_delay -clock clk_core 0 [get_ports d]
+set_output_delay -clock clk_core 0 [get_ports q]
