@@ -3,3 +3,4 @@ include tools/synth.mk
 include tools/eqcheck.mk
 include tools/pnr.mk
 include tools/four_state.mk
+include tools/scan_shift.mk
