@@ -967,8 +967,17 @@ module sunward_mru_tb;
       end
     end
     if (!model.resync_complete()) fail(model.error);
+
+    // The walker records HEAD when a done reaches it, a few cycles after the pin, so the
+    // last entry can wait for lines allocated after the done was sent. Their retirement has
+    // no fixed latency, so the table is polled until it empties.
+    guard = 0;
     reg_read(OFFSET_STATUS, status);
-    if (status[11:8] !== 4'd0) fail($sformatf("resync table still holds %0d regions", status[11:8]));
+    while (status[11:8] !== 4'd0) begin
+      if (++guard > 40) fail($sformatf("resync table still holds %0d regions", status[11:8]));
+      wait_cycles(50);
+      reg_read(OFFSET_STATUS, status);
+    end
     reg_expect(OFFSET_STREAMED, 32'hFFFF_FFFF, 32'(model.streamed), "regions streamed");
   endtask
 
