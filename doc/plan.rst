@@ -670,6 +670,10 @@ Placement
 
 - The west strip, beside the mesh pins, holds the ingress, sequencer, tracker,
   completion merge and resync walker. The mesh pins sit around the midline.
+  The ingress registers are fenced in a 10.8 um band along the west edge, over
+  the span of the mesh write pins, because the placer otherwise pulls them
+  towards the tracker, up to 135 um from the pins, and the 375 ps input budget
+  then falls short by up to 114 ps (route-02).
 - Four log banks stand in a row under the keep-out and four in a row over it,
   beside the walker. A row is two back-to-back pairs with a 14 um channel
   between them, 4 x 16.72 + 14 = 80.9 um wide. Two rows of two would need
@@ -723,6 +727,12 @@ to 495 ps at SS (DR-10). We therefore run the trunk on M7 (12.5 ohm/um) with
 pre-placed LVT or SLVT buffers from the root to a spine at the die centre, and
 hang the leaves from it. A trial tree on the first placed database confirms 350
 and 420 ps before the RTL is frozen.
+
+The layout does not build that trunk yet. The tree builder makes the whole tree
+from SLVT buffers, with clock wires estimated as M5, and a BUFx16f beside the
+core root mux drives the first level, which the AO22 of the mux could not do
+with a sharp edge. On route-02 this gave 355.8 ps of mean and 377.4 ps of
+largest core insertion, so the 350 ps target is still missed at the far sinks.
 
 We clock the macros on the core tree about 40 ps ahead of their input
 registers, within the 80 ps skew target. That meets the 50 ps hold at the SRAM
@@ -965,7 +975,13 @@ The message model leaves out
 - unknown sideband codes, dones for regions not in the table and second dones,
 - more than one resync entry, and line contents finer than a region.
 
-The pipeline model leaves out
+The pipeline model was written for the log and walker timing before the RTL
+freeze. It does not have the three-cycle read-modify-write of the log, the
+registered scan request with two words in flight, the clears held off during a
+scan or the three-cycle mark reads from the tracker, and it has not been run
+against them.
+
+The pipeline model also leaves out
 
 - div2 and core resets,
 - retrains of path B and the registers between path B and the merge,

@@ -15,6 +15,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   lassign [$select getLocation] x y
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
 }
+
+# CORE ROOT BUFFER
+# The tree builder may hang its first level straight on the core root mux.
+# The AO22 then drives the trunk wires itself, which gave 194 ps of slew and
+# 111 ps of delay on one run. A strong buffer beside the mux takes that load.
+set core_select [[ord::get_db_block] findInst u_clock_reset.u_mux_core.u_select]
+set root_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_clock_reset.u_mux_core.u_select/Y]] \
+                  -filter "direction == input"]
+if {[llength $root_loads] > 1} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -load_pins $root_loads \
+    -location [lmap value [$core_select getLocation] {expr {double($value) / $dbu}}] \
+    -buffer_name core_root_buffer -net_name core_root
+}
 detailed_placement
 
 # SRAM CLOCK PINS AHEAD
@@ -129,6 +143,27 @@ foreach divided {div2 div4} {
 }
 delete_clock [get_clocks scan_probe]
 set_case_analysis 0 [get_ports scan_clk]
+detailed_placement
+
+# SYNC PULSE PORT REGISTER
+# The budget of clk_div_sync counts from the mean clock arrival at the port
+# registers, and its one register sits beside the root, 57 ps early after
+# routing on one run against 47 allowed, though only 6 ps early on placement
+# estimates. Buffers on its clock pin bring it up to the core mean here.
+set sync_clock [get_pins {u_clock_reset.sync_pulse$_DFF_P_/CLK}]
+set core_pins [get_pins -of_objects [all_registers -clock [get_clocks clk_core] -cells] -filter "is_clock == 1"]
+set core_mean [mean [lmap pin $core_pins {clock_arrival $pin}]]
+set sync_location [lmap value [[$block findInst {u_clock_reset.sync_pulse$_DFF_P_}] getLocation] \
+                     {expr {double($value) / $dbu}}]
+set count 0
+while {[clock_arrival $sync_clock] < $core_mean && $count < 6} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $sync_clock -location $sync_location \
+    -buffer_name sync_clock_delay -net_name sync_clock
+  estimate_parasitics -placement
+  incr count
+}
+utl::report [format "Sync pulse register: %d buffers, clock at %.1f ps against a core mean of %.1f ps" \
+               $count [clock_arrival $sync_clock] $core_mean]
 detailed_placement
 
 # REPAIR ON THE TREE

@@ -1,6 +1,6 @@
 # CLOCK WIRES
 # Clock wires are estimated as M5 at 19.3 ohm/um, not the platform's 51, and
-# the tree is built from LVT buffers, as the insertion target needs.
+# the tree is built from SLVT buffers, as the insertion target needs.
 set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]

@@ -99,3 +99,25 @@ foreach name $header_b y [list [expr {$b_y + 42.0}] [expr {$b_y - $stack_gap}]] 
 
 puts [format "Log rows from x %.2f to %.2f, path fields from %.2f to %.2f, east strip %.2f um" \
         $log_x [expr {$log_x + $log_width}] $field_x $field_end [expr {$width - $field_end - $b_shift}]]
+
+# INGRESS BESIDE THE MESH PINS
+# The placer pulls the ingress registers 150 to 200 um east, towards the
+# tracker and sequencer that they feed, and the 375 ps mesh input budget then
+# falls short by up to 114 ps at global route. A fence along the west edge,
+# over the span of the mesh write pins, holds them by the pins. It is ten
+# microns wide, so its registers fill about a third of it. The fence is made
+# here, after the scan flops have replaced the plain ones, because a group
+# keeps instances and not names.
+set core [$block getCoreArea]
+set fence [odb::dbRegion_create $block ingress_fence]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence [$core xMin] [expr {round(0.2 * $height * $dbu)}] \
+  [expr {[$core xMin] + round(10.8 * $dbu)}] [expr {round(0.75 * $height * $dbu)}]
+set ingress [odb::dbGroup_create $block ingress_registers]
+$fence addGroup $ingress
+foreach inst [$block getInsts] {
+  if {[string match u_ingress.* [$inst getName]]} {
+    $ingress addInst $inst
+  }
+}
+utl::report "Ingress fence: [llength [$ingress getInsts]] registers"
