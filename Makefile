@@ -35,15 +35,21 @@ power_sources: finish
 
 # FUNCTION
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # CONTINUOUS INTEGRATION
-ci: function place check_floorplan check_floorplan_bad early
+# The layout checks run on the clock-tree stage here. The clock tree report
+# misses the core skew on the routed layout (signoff/pending), so only its bad
+# case runs here; make layout_checks runs it in full.
+ci: function place check_floorplan check_floorplan_bad early four_state
 	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_RESULTS)/3_place.v SCAN=1
+	$(MAKE) --no-print-directory cts_views
+	$(MAKE) --no-print-directory scan_flush scan_flush_bad reset_state_netlist crossing_report \
+	  crossing_report_bad clock_tree_report_bad CHECK_STAGE=4_cts
 
 # FULL SIGN-OFF
 signoff: layout
