@@ -4,8 +4,9 @@ Runs
 Every run of the flow that decided something has a record beside this file, failed runs
 too. The table lists them in order, with the last stage each one reached. Slacks are setup
 and hold at the SS corner in ps, and area counts standard cells and macros by their
-Liberty area. Figures marked (est) come from the synthesis estimate of the layout, before
-placement.
+Liberty area. For the routed runs the slacks are the whole sign-off run's worst over both
+modes and all corners, and DRC counts its violations. Figures marked (est) come from the
+synthesis estimate of the layout, before placement.
 
 ==========  ==============  ==========  =========  =========  ========  =====  ===========
 Run         Stage reached   WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
@@ -13,4 +14,7 @@ Run         Stage reached   WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC    A
 synth-01    synthesis       +5 (est)    0 (est)    not timed  --        --     27,361
 place-01    trial tree      -40.4       -288.7     not timed  12,905    --     not recorded
 place-02    placement       -92.0       -1533.2    not timed  not run   --     28,883
+route-01    GDS, sign-off   -265.7      -11,550    -158.5     --        0      28,949
+route-02    GDS, sign-off   -31.6       -72.3      +12.5      --        0      29,873
+route-03    GDS, sign-off   +57.8       0          +4.7       --        0      30,003
 ==========  ==============  ==========  =========  =========  ========  =====  ===========

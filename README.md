@@ -35,8 +35,8 @@ run `full3`.
 | setup at SS, every clock and mode | no negative slack, 5% OCV, 3% uncertainty | met; flow report +47.0 ps `clk_core`, +55.2 ps `clk_div2`, +119.1 ps `clk_div4` | route-03, 434c60c |
 | hold at SS and FF | no negative slack, 8 ps uncertainty | met in both modes at every corner | route-03, 434c60c |
 | instances | about 49,000 with 20 macros | 54,295 cells at synthesis (TRACKER_DEPTH 201), 70,421 placed with taps, tree and repair | route-03, 3f06022 |
-| outline | 1.4:1, 53% starting utilization | 292.4 x 209.1 um, 53% at the floorplan, 55.48% routed | route-03, 434c60c |
-| keep-out | 9% square, no cells or M1 to M7 routing | 15 floorplan checks pass | route-03, 434c60c |
+| outline | 1.4:1, 53% starting utilization | 292.572 x 208.980 um (61,142 um2), 52.99% at the floorplan, 55.48% routed | route-03, 434c60c |
+| keep-out | 9% square, no cells or M1 to M7 routing | 74.20 um square at (97.52, 104.62), 15 floorplan checks pass | route-03, 434c60c |
 | insertion from the `clk_core` pin | 350 ps core, 420 ps divided | core 287.4 ps (late arrival 307.9), div2 255.0, div4 259.4 | route-03, 434c60c |
 | skew in each domain | 80 ps | core 87.1 ps with the SRAM pins, clocked early on purpose (open); div2 14.8, div4 4.7 | route-03, 434c60c |
 | skew at crossing registers | 80 ps | at most 32.1 ps at SS and 24.4 ps at FF, every crossing | route-03, 434c60c |
