@@ -738,7 +738,7 @@ We clock the macros on the core tree about 40 ps ahead of their input
 registers, within the 80 ps skew target. That meets the 50 ps hold at the SRAM
 inputs without several delay cells on each of the 1,992 inputs.
 
-The lead is taken from every path into a macro pin, and the first routed layout
+The early clock is taken from every path into a macro pin, and the first routed layout
 saw up to 115 ps of it. The enable, write enable and address of each log bank
 are therefore decided a cycle ahead and registered beside the bank. A
 read-modify-write reads in the cycle after its grant, modifies the word in a

@@ -63,6 +63,12 @@ Sign-off
             drop/VSS 2.7351 % (at most 2), 19.1 mV at sram_clock11485
     record  runs/signoff.csv had no row yet
 
+A second whole run with ``--record`` (``full4``) wrote ``runs/signoff.csv`` and ended the
+same way::
+
+    SIGNOFF OPEN sunward_mru (not signed off): 27 passed; open: ir; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
 The drop follows from the power density, about 3.2 W/mm2 with the macros' 7 and 4 mW, fed
 only at one point per M9 strap in seven rows. Denser feed points or wider straps over the
 log rows are the next step and were not tried.

@@ -836,7 +836,7 @@ module sunward_mru_tb;
       |-> (axi_rvalid && {axi_rresp, axi_rdata} == $past({axi_rresp, axi_rdata}, 2)))
     else fail("AXI4-Lite read data dropped or changed while not ready");
 
-  // SEQUENCE HELPERS
+  // SEQUENCE FUNCTIONS
   task automatic wait_cycles(int count);
     repeat (count) @(tick);
   endtask

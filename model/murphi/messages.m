@@ -142,7 +142,7 @@ begin
   end;
 end;
 
--- HELPERS
+-- FUNCTIONS
 procedure clear_slot(s: slot_t);
 begin
   undefine table[s];

@@ -14,9 +14,9 @@ flat level, `sunward_mru`, in ASAP7, with 20 SRAM macros and three ratioed clock
 ## Status
 
 The block is routed to GDS and is not signed off. The whole sign-off run on route-03
-ends OPEN: every check passes except the static IR drop (3.75% on VDD and 2.74% on VSS
-against 2%) and the record row, and the project's own clock tree report misses the
-80 ps core skew once the early-clocked SRAMs are counted. `signoff/pending` lists what is
+ends SIGNOFF OPEN: 27 checks pass and only the static IR drop is open (3.75% on VDD and
+2.74% on VSS against 2%). The project's own clock tree report misses the 80 ps core skew
+once the early-clocked SRAMs are counted. `signoff/pending` lists what is
 open, one row per item with its figure.
 
 The RTL is frozen at commit `3f06022`. From there on an RTL change needs a reason from a
@@ -51,7 +51,8 @@ run `full3`.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs the
+The test command is `make ci`, which `.ci/run` calls on a clean checkout; it took 15
+minutes on a clean clone with an empty HOME. It runs the
 sign-off command's lock, design, bench, coverage and mutant checks, synthesis, the
 floorplan and placement, the floorplan and scan check with its bad case, an early sign-off
 run on the placed DEF, the four-state divider and reset simulations with their bad cases,
