@@ -1135,3 +1135,26 @@ fail when a repeated acknowledge sets ACK_RANGE. Both were tried on an edited
 copy of the egress with seed 1. The third was not run against a faulty design.
 In its third turn the clear of the word is taken between marks of both walkers
 to the same word.
+
+Surviving mutants
+-----------------
+
+The sign-off run of the frozen RTL (route-03) catches 27 of 30 mutants and 17 of
+the 20 in control logic, with two more proved equivalent. These survive, and no
+bench check yet shows them:
+
+- ``scan_clk`` stuck at 1 on the core root mux. It acts only in shift mode,
+  which no bench run uses. The four-state divider-phase simulation watches the
+  roots in shift.
+- A resync table entry whose released flag is stuck at 1. It differs only when
+  a second done for the region arrives in the cycle that the entry is picked
+  for release, and the release latency is not fixed, so the bench cannot
+  predict the outcome.
+- One address bit of the tracker's mark read for path A, and two conditions of
+  the dirty log's mark walker queue (a walker-live test and a slot compare).
+  These were not analysed further.
+- The div2 term of the sideband message hold. It only acts when a core, div2
+  and div4 reset overlap with a message held.
+
+The bench remote holds acknowledges through a div2 reset, except in the
+directed check that drops them, which is kinder than a real adapter.
