@@ -25,6 +25,7 @@ include scripts/check_floorplan.mk
 include scripts/checks.mk
 include scripts/views.mk
 include model/murphi/model.mk
+include eco/eco.mk
 
 # LAYOUT
 # The whole layout to GDS with its hand-off views, its picture and the supply
