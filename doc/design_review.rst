@@ -234,3 +234,55 @@ run inside the runs named above, because the sign-off bench takes at most
 twelve runs. With the frozen RTL and seed 1, ``reset_message`` still fails in
 its sweep (path A does not come up after one of its core resets), ``path_up``
 still fails with 23 cycles, and ``loss_regions`` passes.
+
+After release 1.0 was signed off, its resync walker was reviewed once more
+against the requirements, the specification's walker and log sections, the
+interface's region stream and collision rules, and the RTL of the walker and
+log. The done, release, clear, mark and insert cases were worked through by
+reading. Both cases below are functional faults of release 1.0. One
+functional ECO on the released layout fixes them in release 1.1, and the
+release 1.0 RTL stays as it was signed off. Each covering check was seen to
+fail on the release 1.0 RTL with seed 1, in the simulator and in Verilator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RS-1
+     - The first done for region r sets hold point H1, and a write W to r is
+       allocated after H1. A second done for r is on the port in the cycle
+       before the entry's release cycle. The pass decision sees that done a
+       cycle late, so the entry is released, the log takes the clear and the
+       done is dropped with no error and no new wait. W then retires with no
+       entry to flag, so r is clean while a replica may hold copy data older
+       than W.
+     - high
+     - Release 1.1. The pass flop of each entry also compares its region
+       with the done on the port, so a done in the cycle before the release
+       cycle holds the release back and restarts the wait. A done in the
+       release cycle or later is refused with RGN_DONE. The port comparison
+       feeds only the pass flops, so the path from the port to the log's
+       clear request is unchanged.
+     - ``+test=resync``, the second-done sweep, which fails on any delay that
+       loses the done (release 1.0 loses delay 5), and every table entry at
+       the last delay taken and the first refused
+   * - RS-2
+     - Region r is streamed as entry E1, written during its copy, done and
+       released without a clear. The scan inserts r again as E2 while the
+       engine holds ready low. A late second done of the first copy matches
+       E2, because the done match had no term for the offer, so E2 is
+       released and r is cleared while it is still offered. The engine then
+       copies r, and a write outstanding at the take retires with no entry
+       to flag.
+     - high
+     - Release 1.1. Dones match only entries whose region the engine has
+       taken, as marks and retires already do. The term comes from flops, so
+       timing is unchanged.
+     - ``+test=resync``, a stale done while the region waits at the offer
+       (release 1.0 leaves no entry and ERROR.RGN_DONE clear); the message
+       model and its bad case ``model_done_at_offer``

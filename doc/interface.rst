@@ -332,9 +332,9 @@ names it once on ``mesh_rgn_done_number`` with ``mesh_rgn_done_valid``, which
 has no ready and carries at most one region per core cycle. At most eight
 regions are streamed and not yet done at any time. Regions are offered only
 while both paths are live and ``CTRL.RESYNC_EN`` is 1, in no promised order. A
-done for a region that is not streamed and outstanding is ignored and sets
-ERROR.RGN_DONE. A flagged region is offered again after its done (see Ordering
-and collisions).
+done counts only for a region that the engine has taken and whose table entry
+is still held. Any other done is ignored and sets ERROR.RGN_DONE. A flagged
+region is offered again after its done (see Ordering and collisions).
 
 
 Flits
@@ -579,10 +579,47 @@ Acknowledges during a retrain
     its lines are then received or marked.
 
 Dones
-    A done for a region not in the table is ignored and sets ERROR.RGN_DONE. A
-    second done for a region already done is taken as the first and restarts
-    its wait for the lines allocated before it. A done and a mark of the same
-    region in one cycle both take effect.
+    A done counts for the table entry of its region only once the copy engine
+    has taken the region. Its hold point is HEAD in the cycle after the done
+    is on ``mesh_rgn_done``. The entry is released in cycle R, the cycle after
+    the first one in which RETIRE has reached the hold point, and in R the log
+    takes the clear of an unflagged region. R is not visible at the ports. A
+    second done for the same region, or a done for a region that waits at the
+    offer, has this outcome.
+
+    .. list-table::
+       :header-rows: 1
+       :widths: 28 36 36
+
+       * - done on ``mesh_rgn_done``
+         - release 1.1
+         - release 1.0
+       * - second done, up to R - 2
+         - taken as the first, the wait restarts from a new hold point
+         - as in 1.1
+       * - second done, in R - 1
+         - taken as the first, the wait restarts and the entry is not
+           released in R
+         - lost. The entry is released in R, an unflagged region is cleared,
+           and no error is set (known fault RS-1).
+       * - second done, in R
+         - ignored, sets ERROR.RGN_DONE
+         - as in 1.1
+       * - second done, after R
+         - ignored, sets ERROR.RGN_DONE, unless the engine has taken the region
+           again, when it counts for the new copy
+         - as in 1.1, and taken by an entry that waits at the offer
+       * - done for a region that waits at the offer
+         - ignored, sets ERROR.RGN_DONE. The entry stays, and the region stays
+           dirty until the copy that the engine takes next is done.
+         - taken. The entry is released and the region is cleared while it is
+           still offered (known fault RS-2).
+
+    Release 1.0 has both faults, and release 1.1 fixes them with a functional
+    ECO of the resync walker. A copy engine that repeats a done must do so
+    before it takes the region again, because the block cannot tell a late
+    done from the done of the new copy. A done and a mark of the same region in
+    one cycle both take effect.
 
 Path events
     The two paths' events are independent. Both may wait to go live at once,

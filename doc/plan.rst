@@ -511,7 +511,7 @@ While the table is full, no region is offered.
        the copy engine has taken the region
      - the region was written during its copy
    * - done
-     - ``mesh_rgn_done`` brings the region
+     - ``mesh_rgn_done`` brings the region after the copy engine has taken it
      - the copy engine has finished
    * - hold_G
      - with done, taking HEAD
@@ -524,10 +524,20 @@ before then is already in the region that the copy reads, and one still
 outstanding at the take flags the entry when it retires, which also covers the
 lines of a mark. The entry is
 released once done is set and RETIRE has reached hold_G, that is once all
-lines allocated before the done has retired. On release the log bit is cleared
+lines allocated before the done have retired. On release the log bit is cleared
 only if the flag is clear. A flagged region stays dirty and is streamed again on
 a later pass (R1, DR-3). A mark report in the cycle of the release still
 counts and keeps the bit set.
+
+The release is decided a cycle ahead, so that the clear request and its region
+come from flops. In the first cycle in which RETIRE has reached hold_G, the
+entry's pass flop is set, and in the next cycle, the release cycle, the clear
+is requested and the entry is freed. A done for the entry that is on
+``mesh_rgn_done`` in the cycle in which the pass flop would be set holds it
+clear, because the registered done reaches the table only in the release
+cycle (RS-1). That comparison of the port with the table feeds the pass flops
+and nothing else, so the path from the port to the log's clear request is not
+lengthened.
 
 The walker reads the log one word at a time. The log registers the request
 and reads the bank in the first cycle that no read-modify-write needs it, and
@@ -537,9 +547,15 @@ bits, so a pass over a clean log takes about 2.5 cycles a word. A clear waits
 while a scan read is between its request and the bank output, because the
 walker masks the word with its table as the word arrives.
 
-A done for a region that is not in the table is ignored and sets the RGN_DONE
-error bit. A second done for an entry that is already done records hold_G
-again. When the walker stops because a path leaves the live states or
+A done counts only for an entry whose region the copy engine has taken, as
+marks and retires do. A done for a region that is not in the table, or whose
+entry still waits at the offer, is ignored and sets the RGN_DONE error bit
+(RS-2). A second done for an entry that is already done records hold_G again
+and restarts its wait if it is on the port before the release cycle, and it
+finds no entry and sets RGN_DONE from the release cycle on. Release 1.0 lost
+a second done in the cycle before the release cycle, and let an entry at the
+offer take a done. The interface gives the outcome at each delay in both
+releases. When the walker stops because a path leaves the live states or
 ``RESYNC_EN`` falls, a region already offered stays valid until it is taken,
 and dones and releases go on as before.
 
@@ -1321,7 +1337,8 @@ are these.
        while a clear of that word is in flight, and path B lost at twenty
        offsets to a LOG_CLEAR write
    * - ``+test=resync``
-     - a second done at each delay around the release of a table entry, a path
+     - a second done at each delay around the release of a table entry, a
+       stale done while a region streamed again waits at the offer, a path
        lost during a copy, and writes to a region being copied
    * - ``+test=resets``
      - each reset alone in mid-traffic, stale acknowledges, a div2 reset with
@@ -1428,10 +1445,10 @@ with seed 1.
        short, and one write to the region follows. Completions then resume
        and a second done is sent 0, 1, 2 and more cycles later. A second done
        taken before the release must keep the entry until the write retires,
-       so the region is streamed again. At most one delay may lose the done
-       with the release, and the sweep ends at the first done refused with
-       RGN_DONE. Each table entry is then tried at the last delay taken in
-       time.
+       so the region is streamed again. The sweep ends at the first done
+       refused with RGN_DONE, and a done lost with the release at any delay
+       fails it (until release 1.1 one such delay was allowed). Each table
+       entry is then tried at the last delay taken and at the first refused.
 
 With the new checks the sign-off mutant check on commit ``39ea717`` caught 30
 of 30 mutants and 18 of the 20 in control logic, from the same draw.
