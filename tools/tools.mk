@@ -4,3 +4,4 @@ include tools/eqcheck.mk
 include tools/pnr.mk
 include tools/four_state.mk
 include tools/scan_flush.mk
+include tools/eco.mk
