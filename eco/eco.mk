@@ -1,29 +1,59 @@
-# RELEASE 1.1 SOURCES
+# RELEASE 1.1
 # The release 1.0 sources stay as they are. The ECO's RTL and test changes are
-# patches that are applied to a copy in build/eco, and the copy's design file
-# points the sign-off at it.
-ECO_DIR     = build/eco
-ECO_SOURCE ?= $(ECO_DIR)/src
-ECO_PATCHES ?= eco/rtl.patch eco/bench.patch
-ECO_DESIGN  = $(ECO_SOURCE)/../$(notdir $(ECO_SOURCE)).json
-ECO_COPIED  = design.json rtl tb model tests constraints tools
+# patches applied to a copy of the project in build/eco/src, whose own build
+# folder is build/eco/run. The copy's design file, with paths from the
+# project's root, points the ECO's sign-off at it.
+ECO_DIR       = build/eco
+ECO_SOURCE   ?= $(ECO_DIR)/src
+ECO_PATCHES  ?= eco/rtl.patch eco/bench.patch
+ECO_DESIGN    = $(ECO_SOURCE).json
+ECO_RUN       = $(ROOT)/$(ECO_DIR)/run
+ECO_COPY_KEY  = git ls-files -co --exclude-standard | grep -v '^build$$' | LC_ALL=C sort | \
+                tar -cf - --sort=name --mtime=@0 --owner=0 --group=0 -T - | sha256sum | cut -c1-64
 
-.PHONY: eco_source eco_source_bench
+.PHONY: eco_source eco_source_bench eco_patch
 
-# The copy is made again only when a copied file or a patch has changed.
+# The copy is made again only when a file of the project or a patch has changed.
 eco_source:
-	@mkdir -p $(ECO_SOURCE)
-	@key=$$( { tar -cf - --sort=name --mtime=@0 --owner=0 --group=0 $(ECO_COPIED) $(ECO_PATCHES) eco/design_copy.py; echo $(ECO_PATCHES); } | sha256sum | cut -c1-64 ); \
+	@mkdir -p $(ECO_SOURCE) $(ECO_RUN)
+	@key=$$( { $(ECO_COPY_KEY); echo $(ECO_PATCHES); } | sha256sum | cut -c1-64 ); \
 	if [ -f $(ECO_DESIGN) ] && [ "$$key" = "$$(cat $(ECO_SOURCE)/.stamp 2>/dev/null)" ]; then \
 	  echo "eco_source: $(ECO_SOURCE) unchanged, kept"; \
 	else \
 	  rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE) && \
-	  tar -cf - $(ECO_COPIED) | tar -xf - -C $(ECO_SOURCE) && \
+	  git ls-files -co --exclude-standard | grep -v '^build$$' | tar -cf - -T - | tar -xf - -C $(ECO_SOURCE) && \
 	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done && \
+	  ln -s ../$(notdir $(ECO_RUN)) $(ECO_SOURCE)/build && \
 	  python3 eco/design_copy.py $(ECO_SOURCE) > $(ECO_DESIGN) && \
 	  echo "$$key" > $(ECO_SOURCE)/.stamp && echo "eco_source: $(ECO_SOURCE) from $(ECO_PATCHES)"; \
 	fi
 
 # The release 1.0 RTL with the release 1.1 bench, on which the new tests must fail.
 eco_source_bench:
-	@$(MAKE) --no-print-directory eco_source ECO_SOURCE=$(ECO_DIR)/bench_only ECO_PATCHES=eco/bench.patch
+	@$(MAKE) --no-print-directory eco_source ECO_SOURCE=$(ECO_DIR)/bench_only ECO_PATCHES=eco/bench.patch \
+	  ECO_RUN=$(ROOT)/$(ECO_DIR)/bench_only_run
+
+# GATE CHANGES
+# The registers whose next state the RTL patch changes. Only their inputs
+# are given new cones. Synthesis maps the rest of the design differently
+# too, which the equivalence check of the result covers.
+ECO_REGISTERS   = u_resync.entry_passed_q* u_resync.entry_done_q* u_resync.entry_hold_q* \
+                  u_resync.renewed_q* u_resync.rgn_done_error
+ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
+ECO_NETLIST     = $(ECO_RUN)/synth/sunward_mru.v
+ECO_PATCH       = $(ECO_RUN)/patch/patch.tcl
+ECO_START       = $(PNR_WORK)/results/asap7/sunward_mru/base
+
+eco_patch:
+	@mkdir -p $(ECO_RUN)/patch
+	@key=$$( { cat $(SYNTH_NETLIST) $(ECO_NETLIST) $(ECO_START)/6_final.v eco/cone_patch.py; \
+	  echo $(ECO_REGISTERS) $(ECO_PORT_BUFFER); } | sha256sum | cut -c1-64 ); \
+	if [ -f $(ECO_PATCH) ] && [ "$$key" = "$$(cat $(ECO_RUN)/patch/stamp 2>/dev/null)" ]; then \
+	  echo "eco_patch: inputs unchanged, kept"; \
+	else \
+	  rm -f $(ECO_RUN)/patch/stamp && \
+	  python3 eco/cone_patch.py --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --layout $(ECO_START)/6_final.v \
+	    --libraries $(SYNTH_DIR)/libraries.txt --registers $(ECO_REGISTERS) --port-buffer $(ECO_PORT_BUFFER) \
+	    --tcl $(ECO_PATCH) --report $(ECO_RUN)/patch/report.txt && \
+	  echo "$$key" > $(ECO_RUN)/patch/stamp; \
+	fi

@@ -1,10 +1,41 @@
 # Release 1.1: the functional ECO of the resync walker on the release 1.0 layout.
 name = "sunward_mru-eco"
-include = ["signoff/sunward_mru.limits.toml", "signoff/sunward_mru.power.toml"]
+include = ["signoff/sunward_mru.limits.toml", "signoff/sunward_mru.power.toml", "signoff/sunward_mru_eco.frozen.toml"]
 design = "build/eco/src.json"
 
+[frozen]
+start = "build/flow/results/asap7/sunward_mru/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.1 changes the resync walker's logic by a functional ECO on the signed-off release 1.0 layout; the cells under except (in the generated include) formed the old fan-in cones of the register inputs that the ECO replaces, and are removed because nothing reads them afterwards"
+
+# ECO TARGETS
+# The patch replaces the fan-in cones of 153 register inputs with 582 cells of
+# the resynthesized RTL (18 of them port buffers), which sizing and buffering
+# may grow by a fifth. Only the old cones' cells go (387 of them), no start
+# cell moves or changes size, and the router may move the neighbours of about
+# 1,300 changed nets once more.
+[[goal]]
+figure = "cells_added"
+max = 700
+
+[[goal]]
+figure = "cells_removed"
+max = 400
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
+
 [files]
-synth = "build/eco/synth/sunward_mru.v"
+synth = "build/eco/run/synth/sunward_mru.v"
 def = "build/flow/results/asap7/sunward_mru/eco/6_final.def"
 gds = "build/flow/results/asap7/sunward_mru/eco/6_final.gds"
 # MODES
