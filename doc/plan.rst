@@ -1060,7 +1060,7 @@ Protocol model
 We check the replay, acknowledge, retrain, loss and resync protocol with two
 Murphi models, ``model/murphi/messages.m`` and ``model/murphi/pipeline.m``.
 ``make model`` translates each with Rumur for two threads, compiles the
-verifier with ``gcc -O2 -mcx16`` and runs it with a limit of five minutes. A
+verifier with ``gcc -O2 -mcx16`` and runs it with a limit of fifteen minutes. A
 model passes only when the checker reports "No error found". A field that holds
 no value in a state (a freed tracker entry, the pointers of a path that is down,
 an empty resync entry, a stage or register that holds no line) is undefined.
@@ -1077,6 +1077,16 @@ fixed behaviour of three cases of the review of the changed architecture:
   well as while the sweep is busy.
 - CR-5. Marks and retires in a region held at the offer set its flag.
 
+The message model also follows release 1.1 for dones (RS-2). A region
+enters the table as it is offered, the copy engine takes it from the offer
+and copies it, and a done counts only for the entry of a region that the
+engine has taken. Once per round the engine may repeat a done for any region
+that it is not copying, which covers a second done and a done for a region
+that waits at the offer. A repeated done before the release restarts the
+wait, and one after it finds no entry. The model has no cycle timing, so the
+done one cycle before the release that release 1.0 lost (RS-1) is the bench's
+alone.
+
 .. list-table::
    :header-rows: 1
 
@@ -1087,10 +1097,10 @@ fixed behaviour of three cases of the review of the changed architecture:
      - time
    * - messages
      - 2 paths, 2 lines in the ring, 8 sequence numbers, 2 regions, 1 resync
-       entry, 2 faults per round
-     - 6,662,521
-     - 32,910,728
-     - 88 s
+       entry, 2 faults and 1 repeated done per round
+     - 14,205,540
+     - 79,962,170
+     - 291 s
    * - pipeline
      - 2 lines in the ring, 1 line written, 8 sequence numbers, 2 regions in
        one log word, 1 resync entry, 2 faults, 1 LOG_CLEAR
@@ -1098,14 +1108,17 @@ fixed behaviour of three cases of the review of the changed architecture:
      - 7,212,905
      - 216 s
 
-The figures are from ``make model`` with Rumur v2025.02.02 on two threads.
+The figures are from ``make model`` with Rumur v2025.02.02 on two threads. The
+message model's are from its release 1.1 form, run while a layout used eight
+of the machine's cores. Before the offer, the copy and the repeated done were
+modelled apart, it took 6,662,521 states and 88 s.
 Two lines in the ring let a backlog meet a new line in the message model, and
 two regions let a mark meet the copy of another region. One log word puts both
 mark walkers, the scan and the resync clear on one bank. Two faults let a
 retrain meet a loss and let both paths be lost, and one resync entry is enough
 for a mark to meet its region's copy.
 
-Before the models, ``make model`` runs four bad cases from ``tests/cases``.
+Before the models, ``make model`` runs five bad cases from ``tests/cases``.
 Each patches one model and must make the checker report the error that the case
 names.
 
@@ -1128,6 +1141,10 @@ names.
      - marks are granted in the cycle of the LOG_CLEAR command, as in the RTL
        at the freeze (CR-3)
      - no mark lost
+   * - ``model_done_at_offer``
+     - a done counts for an entry whose region waits at the offer, as in
+       release 1.0 (RS-2)
+     - replicas agree or region dirty
 
 Message model
 -------------
@@ -1219,7 +1236,8 @@ The message model leaves out
 - cycle timing and the registered copies beside the merge,
 - the log banks and their mark filter,
 - a core reset in mid-traffic, LOG_CLEAR and RESYNC_EN,
-- unknown sideband codes, dones for regions not in the table and second dones,
+- unknown sideband codes, dones for regions not in the table, and more than
+  one repeated done per round,
 - more than one resync entry, and line contents finer than a region,
 - SENT_p, so it bounds an acknowledge by HEAD rather than by the lines sent.
 

@@ -5,6 +5,7 @@ const
   REGIONS: 2;
   TABLE_SIZE: 1;
   FAULTS: 2;                         -- retrains, losses and div2 resets in one run
+  REPEATS: 1;                        -- repeated dones from the copy engine in one run
 
 -- TYPES
 type
@@ -47,7 +48,17 @@ type
     flag: boolean;
     done: boolean;
     hold: count_t;                     -- retires still to wait for
-    copying: boolean;
+  end;
+
+  offer_t: record
+    valid: boolean;
+    slot: slot_t;
+    region: region_t;
+  end;
+
+  copy_t: record
+    active: boolean;
+    region: region_t;
     current: boolean;                  -- copy engine snapshot is latest
     written: array [path_t] of boolean;
   end;
@@ -61,6 +72,9 @@ var
   remote: array [path_t] of remote_t;
   log: array [region_t] of boolean;
   table: array [slot_t] of resync_t;
+  offer: offer_t;
+  copy: copy_t;
+  repeats: 0..REPEATS;
   div2_reset: boolean;
   faults: 0..FAULTS;
   writing: boolean;
@@ -98,6 +112,13 @@ end;
 function in_table(r: region_t): boolean;
 begin
   return exists s: slot_t do table[s].valid & table[s].region = r end;
+end;
+
+-- An entry counts marks, retires and dones only once the copy engine has taken
+-- its region, because the copy reads the region at the take.
+function taken(s: slot_t): boolean;
+begin
+  return table[s].valid & !(offer.valid & offer.slot = s);
 end;
 
 -- CANONICAL FORM
@@ -147,13 +168,12 @@ procedure clear_slot(s: slot_t);
 begin
   undefine table[s];
   table[s].valid := false;
-  table[s].copying := false;
 end;
 
 procedure flag_region(r: region_t);
 begin
   for s: slot_t do
-    if table[s].valid & table[s].region = r then
+    if taken(s) & table[s].region = r then
       table[s].flag := true;
     end;
   end;
@@ -165,6 +185,21 @@ begin
     log[table[s].region] := false;
   end;
   clear_slot(s);
+end;
+
+-- A done restarts the wait of its entry, or is ignored and sets RGN_DONE when no
+-- entry of a taken region matches.
+procedure done_received(r: region_t);
+begin
+  for s: slot_t do
+    if taken(s) & table[s].region = r then
+      table[s].done := true;
+      table[s].hold := outstanding();
+      if table[s].hold = 0 then
+        release(s);
+      end;
+    end;
+  end;
 end;
 
 procedure send_message(p: path_t; message: message_t);
@@ -290,6 +325,11 @@ begin
   for s: slot_t do
     clear_slot(s);
   end;
+  undefine offer;
+  offer.valid := false;
+  undefine copy;
+  copy.active := false;
+  repeats := REPEATS;
 end;
 
 -- MESH WRITES
@@ -309,10 +349,8 @@ ruleset r: region_t do
     for p: path_t do
       remote[p].replica[r] := false;
     end;
-    for s: slot_t do
-      if table[s].copying & table[s].region = r then
-        table[s].current := false;
-      end;
+    if copy.active & copy.region = r then
+      copy.current := false;
     end;
     head := next(head);
   end;
@@ -476,52 +514,72 @@ begin
 end;
 
 -- RESYNC
--- The copy engine reads the region as it is streamed, the most stale moment.
+-- A region enters the table as it is offered, and only into an empty offer
+-- register. The copy engine takes one region at a time and reads it at the take,
+-- the most stale moment.
 ruleset s: slot_t; r: region_t do
-  rule "stream region"
+  rule "offer region"
     (forall p: path_t do live(p) end)
-    & !table[s].valid & log[r] & !in_table(r)
+    & !table[s].valid & log[r] & !in_table(r) & !offer.valid
   ==>
   begin
     table[s].valid := true;
     table[s].region := r;
     table[s].flag := false;
     table[s].done := false;
-    table[s].copying := true;
-    table[s].current := true;
-    for p: path_t do
-      table[s].written[p] := false;
-    end;
+    offer.valid := true;
+    offer.slot := s;
+    offer.region := r;
   end;
 end;
 
-ruleset s: slot_t do
-
-  -- a copy to a lost path waits for the path to return
-  ruleset p: path_t do
-    rule "copy write"
-      table[s].copying & !table[s].written[p]
-      & remote[p].link != LINK_DOWN
-    ==>
-    begin
-      table[s].written[p] := true;
-      remote[p].replica[table[s].region] := table[s].current;
-    end;
+rule "take region"
+  offer.valid & !copy.active
+==>
+begin
+  copy.active := true;
+  copy.region := offer.region;
+  copy.current := true;
+  for p: path_t do
+    copy.written[p] := false;
   end;
+  undefine offer;
+  offer.valid := false;
+end;
 
-  rule "region done"
-    table[s].copying
-    & forall p: path_t do table[s].written[p] end
+-- a copy to a lost path waits for the path to return
+ruleset p: path_t do
+  rule "copy write"
+    copy.active & !copy.written[p]
+    & remote[p].link != LINK_DOWN
   ==>
   begin
-    table[s].copying := false;
-    undefine table[s].current;
-    undefine table[s].written;
-    table[s].done := true;
-    table[s].hold := outstanding();
-    if table[s].hold = 0 then
-      release(s);
-    end;
+    copy.written[p] := true;
+    remote[p].replica[copy.region] := copy.current;
+  end;
+end;
+
+rule "region done"
+  copy.active
+  & forall p: path_t do copy.written[p] end
+==>
+var r: region_t;
+begin
+  r := copy.region;
+  undefine copy;
+  copy.active := false;
+  done_received(r);
+end;
+
+-- The engine may name a region again after its copy is done, but not while it
+-- copies the region again, since such a done counts for the new copy.
+ruleset r: region_t do
+  rule "repeated done"
+    repeats > 0 & !(copy.active & copy.region = r)
+  ==>
+  begin
+    repeats := repeats - 1;
+    done_received(r);
   end;
 end;
 
@@ -537,7 +595,8 @@ invariant "pointers in order"
 -- DATA
 invariant "replicas agree or region dirty"
   forall r: region_t do
-    (retire = head & !in_table(r))
+    (retire = head & !in_table(r)
+     & !(offer.valid & offer.region = r) & !(copy.active & copy.region = r))
     -> (log[r] | forall p: path_t do remote[p].replica[r] end)
   end;
 
@@ -551,6 +610,7 @@ function resynchronized(): boolean;
 begin
   return !writing & faults = 0 & retire = head & !div2_reset
     & (forall s: slot_t do !table[s].valid end)
+    & !offer.valid & !copy.active
     & (forall r: region_t do !log[r] end)
     & (forall p: path_t do
          egress[p].state = LIVE & remote[p].link = LINK_UP
@@ -573,4 +633,5 @@ rule "traffic resumes"
 begin
   writing := true;
   faults := FAULTS;
+  repeats := REPEATS;
 end;

@@ -1,10 +1,10 @@
 # PROTOCOL MODELS
 # make model generates, compiles and runs both Murphi models. A model passes only
-# when the checker ends with "No error found" within five minutes.
+# when the checker ends with "No error found" within fifteen minutes.
 
 MODEL_DIR     = build/model/run
 MODEL_NAMES   = messages pipeline
-MODEL_LIMIT   = 300
+MODEL_LIMIT   = 900
 MODEL_THREADS = 2
 
 .PHONY: model model_bad
@@ -27,7 +27,7 @@ model: model_bad
 # the error named in the case.
 MODEL_BAD_DIR   = build/model/bad
 MODEL_BAD_CASES = model_retrain_in_up_wait model_ack_not_repeated model_free_before_mark \
-                  model_mark_in_clear_command
+                  model_mark_in_clear_command model_done_at_offer
 
 model_bad:
 	@failed=0; \
