@@ -71,11 +71,12 @@ signoff:
 
 # The project's own checks run on the routed layout with the sign-off's
 # parasitics, whatever the verdict, and the hand-off views are checked
-# against the run's figures.
+# against the run's figures. The touched paths' slack is reported in both
+# releases, for the run records to compare.
 signoff_1_0: layout
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) --no-print-directory four_state layout_checks CHECK_STAGE=6_final \
+	$(MAKE) --no-print-directory four_state layout_checks touched_paths touched_paths_bad CHECK_STAGE=6_final \
 	  CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/full/parasitics/SS.spef \
 	  CHECK_SPEF_FAST=$(SIGNOFF_OUT)/full/parasitics/FF.spef || status=1; \
 	$(MAKE) --no-print-directory views_check views_check_bad VIEWS_RUN=full || status=1; \
@@ -89,15 +90,17 @@ ECO_SIGNOFF    = $(ECO_DIR)/run/signoff/full
 .PHONY: signoff_1_0 signoff_1_1 layout_1_1 eco_ci eco_function
 
 # The ECO's layout, its exceptions for the frozen check, and its hand-off
-# views, made in the copy from the ECO's layout.
+# views, made in the copy from the ECO's layout and compared with release
+# 1.0's.
 layout_1_1: eco_layout
 	python3 eco/frozen_except.py $(ECO_REPORTS)/5_3_eco_functional.txt signoff/sunward_mru_eco.frozen.toml
 	$(ECO_COPY_MAKE) -o finish views
+	$(MAKE) --no-print-directory views_compare
 
 signoff_1_1: layout_1_1
 	status=0; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
-	$(ECO_COPY_MAKE) -o finish four_state layout_checks CHECK_STAGE=6_final \
+	$(ECO_COPY_MAKE) -o finish four_state layout_checks touched_paths touched_paths_bad CHECK_STAGE=6_final \
 	  CHECK_SPEF_SLOW=$(ROOT)/$(ECO_SIGNOFF)/parasitics/SS.spef \
 	  CHECK_SPEF_FAST=$(ROOT)/$(ECO_SIGNOFF)/parasitics/FF.spef || status=1; \
 	$(ECO_COPY_MAKE) views_check views_check_bad VIEWS_RUN=full || status=1; \

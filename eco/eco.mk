@@ -57,3 +57,14 @@ eco_patch:
 	    --tcl $(ECO_PATCH) --report $(ECO_RUN)/patch/report.txt && \
 	  echo "$$key" > $(ECO_RUN)/patch/stamp; \
 	fi
+
+# VIEWS AGAINST RELEASE 1.0
+# The pins, LEF and scan chains as text, and each Liberty file's capacitance
+# and timing arcs, of the two releases' views, for the integration notes.
+ECO_VIEWS_COMPARE = $(ECO_RUN)/views_compare.txt
+
+.PHONY: views_compare
+
+views_compare:
+	python3 eco/views_compare.py build/views $(ECO_RUN)/views > $(ECO_VIEWS_COMPARE)
+	@grep -v '^  ' $(ECO_VIEWS_COMPARE)

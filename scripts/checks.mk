@@ -13,7 +13,7 @@ CHECK_DIR        = $(PNR_ROOT)/build/checks
 CHECK_SECONDS    = 900
 
 .PHONY: layout_checks check_cell_models crossing_report crossing_report_slow crossing_report_bad clock_tree_report \
-        clock_tree_report_bad
+        clock_tree_report_bad touched_paths touched_paths_mode touched_paths_bad
 
 layout_checks: scan_flush scan_flush_bad reset_state_netlist crossing_report crossing_report_bad \
                clock_tree_report clock_tree_report_bad
@@ -123,3 +123,20 @@ ingress_full_proof_bad:
 	else \
 	  echo "ingress_full_proof_bad: the proof did not run"; exit 1; \
 	fi
+
+# TOUCHED PATHS
+# The worst setup and hold slack at the register inputs that release 1.1's
+# ECO changes, and at the completion input registers, in each mode at SS and
+# FF. The run records compare the two releases with it.
+touched_paths:
+	@for mode in func shift; do \
+	  $(MAKE) --no-print-directory touched_paths_mode CHECK_SDC=$(PNR_ROOT)/constraints/$$mode.sdc \
+	    CHECK_DIR=$(PNR_ROOT)/build/checks/touched_$$mode || exit 1; \
+	done
+
+touched_paths_mode:
+	$(call check_corner,touched_paths.tcl,slow,$(call flow_variable,SLOW_LIB_FILES),$(CHECK_SPEF_SLOW),TOUCHED PATHS)
+	$(call check_corner,touched_paths.tcl,fast,$(call flow_variable,FAST_LIB_FILES),$(CHECK_SPEF_FAST),TOUCHED PATHS)
+
+touched_paths_bad:
+	$(call check_bad,touched_paths.tcl,touched_paths_early_done,TOUCHED PATHS)

@@ -1,0 +1,137 @@
+#!/usr/bin/env python3
+"""Compare two releases' hand-off views for the integration notes.
+
+For each Liberty file present in both view folders, the pins' capacitance and
+every timing arc's tables are compared, and a pin is listed where its
+capacitance moves by more than --cap-fF or any table value of an arc moves by
+more than --time-ps. Arcs found in one release only are listed as such. The
+LEF, the pin order and the scan chains are compared as text. The script
+reports; it judges nothing, and it stops with an error if a folder lacks a
+view or a Liberty file cannot be read.
+"""
+
+import argparse
+import pathlib
+import re
+import sys
+
+TEXT_VIEWS = ["sunward_mru.lef", "sunward_mru.pins.txt", "sunward_mru.scan_chains.txt"]
+TABLES = ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall", "rise_transition", "fall_transition")
+
+
+def read_liberty(path):
+    """Pin name -> {'cap': float, 'arcs': {(related, type, table, arc number): [values]}}."""
+    pins = {}
+    pin = None
+    related = None
+    timing_type = None
+    table = None
+    values = None
+    for line in path.read_text().splitlines():
+        text = line.strip()
+        match = re.match(r'pin\("?([^")]+)"?\)\s*\{', text)
+        if match:
+            pin = pins.setdefault(match.group(1), {"cap": None, "arcs": {}})
+            continue
+        if pin is None:
+            continue
+        if values is not None:
+            values.extend(float(v) for v in re.findall(r"-?[0-9.]+(?:e-?[0-9]+)?", text.replace("values", "")))
+            if text.endswith(");"):
+                pin["arcs"][(related, timing_type, table, pin.get("groups", 0))] = values
+                values = None
+            continue
+        match = re.match(r"capacitance\s*:\s*([-0-9.e]+)\s*;", text)
+        if match:
+            pin["cap"] = float(match.group(1))
+            continue
+        if text.startswith("timing()"):
+            related = None
+            timing_type = None
+            pin["groups"] = pin.get("groups", 0) + 1
+            continue
+        match = re.match(r'related_pin\s*:\s*"([^"]+)"', text)
+        if match:
+            related = match.group(1)
+            continue
+        match = re.match(r"timing_type\s*:\s*(\w+)", text)
+        if match:
+            timing_type = match.group(1)
+            continue
+        match = re.match(r"(\w+)\(\w*\)\s*\{", text)
+        if match and match.group(1) in TABLES:
+            table = match.group(1)
+            continue
+        if text.startswith("values("):
+            values = []
+            values.extend(float(v) for v in re.findall(r"-?[0-9.]+(?:e-?[0-9]+)?", text[len("values"):]))
+            if text.endswith(");"):
+                pin["arcs"][(related, timing_type, table, pin.get("groups", 0))] = values
+                values = None
+    if not pins:
+        raise SystemExit(f"views_compare: no pins read from {path}")
+    return pins
+
+
+def compare_liberty(old_path, new_path, cap_limit, time_limit):
+    old = read_liberty(old_path)
+    new = read_liberty(new_path)
+    lines = []
+    for name in sorted(set(old) | set(new)):
+        if name not in old or name not in new:
+            lines.append(f"  {name}: only in {'the new' if name in new else 'the old'} release")
+            continue
+        notes = []
+        a, b = old[name], new[name]
+        if a["cap"] is not None and b["cap"] is not None and abs(a["cap"] - b["cap"]) > cap_limit:
+            notes.append(f"capacitance {a['cap']:.3f} -> {b['cap']:.3f} fF")
+        for key in sorted(set(a["arcs"]) | set(b["arcs"]), key=str):
+            related, timing_type, table, group = key
+            label = f"{timing_type} {table} to {related} (arc {group})"
+            if key not in a["arcs"] or key not in b["arcs"]:
+                notes.append(f"{label} only in {'the new' if key in b['arcs'] else 'the old'} release")
+                continue
+            va, vb = a["arcs"][key], b["arcs"][key]
+            if len(va) != len(vb):
+                notes.append(f"{label}: new table of {len(vb)} entries for {len(va)}, "
+                             f"worst entry {max(va):.2f} -> {max(vb):.2f}")
+                continue
+            delta = max((y - x for x, y in zip(va, vb)), key=abs)
+            if abs(delta) > time_limit:
+                notes.append(f"{label}: up to {delta:+.2f} ps (worst entry {max(va):.2f} -> {max(vb):.2f})")
+        if notes:
+            lines.append(f"  {name}: " + "; ".join(notes))
+    return len(old), lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("old", type=pathlib.Path, help="view folder of the earlier release")
+    parser.add_argument("new", type=pathlib.Path, help="view folder of the later release")
+    parser.add_argument("--cap-fF", type=float, default=0.05)
+    parser.add_argument("--time-ps", type=float, default=0.5)
+    args = parser.parse_args()
+
+    for name in TEXT_VIEWS:
+        paths = [args.old / name, args.new / name]
+        for path in paths:
+            if not path.is_file():
+                raise SystemExit(f"views_compare: missing {path}")
+        same = paths[0].read_bytes() == paths[1].read_bytes()
+        print(f"{name}: {'identical' if same else 'differs'}")
+
+    libs = sorted(p.name for p in args.old.glob("*.lib"))
+    if not libs:
+        raise SystemExit(f"views_compare: no Liberty files in {args.old}")
+    for name in libs:
+        if not (args.new / name).is_file():
+            raise SystemExit(f"views_compare: missing {args.new / name}")
+        count, lines = compare_liberty(args.old / name, args.new / name, args.cap_fF, args.time_ps)
+        print(f"{name}: {count} pins, {len(lines)} changed beyond {args.cap_fF} fF or {args.time_ps} ps")
+        for line in lines:
+            print(line)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
