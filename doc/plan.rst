@@ -1519,11 +1519,111 @@ and all of it needs a held skid beat or a refused line (lines 122 to 125, and
 five branches at lines 69, 115, 122, 126 and 134 of ``mru_ingress.sv``). The
 skid register is therefore unused logic on the changed RTL.
 
-The second-done check shows one behaviour that this specification does not
-state. A second done that meets the cycle in which its entry is released goes
-with the entry, sets no error and restarts no wait, so a write allocated before
-it does not keep the region dirty. On the frozen RTL this is the delay of 5
-cycles in that sweep, one cycle after the last done taken (delay 4) and one
-before the first refused (delay 6). The bench allows it and does not count it
-as a miss.
+Until release 1.1 the second-done check allowed one behaviour that this
+specification did not state. A second done on the port in the cycle before
+its entry's release went with the entry, set no error and restarted no wait,
+so a write allocated before it did not keep the region dirty. On the release
+1.0 RTL this is the delay of 5 cycles in that sweep, one cycle after the last
+done taken (delay 4) and one before the first refused (delay 6). It is fault
+RS-1 of the design review, fixed in release 1.1 (see Resync walker), and the
+release 1.1 bench fails on it at any delay.
 
+
+
+Release 1.1 functional ECO
+==========================
+
+Release 1.1 fixes faults RS-1 and RS-2 of the design review (see Resync
+walker) by a functional ECO on release 1.0's routed database, which ``make``
+rebuilds from the release 1.0 sources at eight layout threads. Release 1.0's
+RTL, bench and scripts stay as they were signed off. The RTL change
+(``eco/rtl.patch``) and the bench change (``eco/bench.patch``) are applied
+to a copy of the project in ``build/eco/src``, which is synthesized by the
+same script into ``build/eco/run``. That netlist is the one that release
+1.1's equivalence check compares with the patched RTL.
+
+Gate changes
+------------
+
+``eco/cone_patch.py`` compares release 1.0's synthesized netlist with the
+patched copy's. Both come from one synthesis script, so registers keep their
+names while other cells and nets are numbered afresh. Every net gets a
+structural key from the registers, ports and cell functions below it, with
+drive strength, threshold flavour and buffers ignored and like inputs in a
+fixed order. Only the registers whose next state the RTL patch changes are
+taken as changed endpoints: the walker's ``entry_passed_q``,
+``entry_done_q``, ``entry_hold_q``, ``renewed_q`` and ``rgn_done_error``.
+At each of their inputs whose key differs, the new netlist's cone is walked
+down to the nets that the routed layout still drives with the same key, and
+the rest of the cone becomes new cells. An input port that feeds new logic
+gets a buffer of its own beside the port, so its routed net to the
+completion registers keeps its hold buffers. On this patch 153 register
+inputs change, and the new cones hold 582 cells, 18 of them port buffers.
+
+The ECO script
+--------------
+
+``eco/functional_eco.tcl`` works on a copy of release 1.0's final database
+and finds every object by name or by query.
+
+1. Fillers are removed and incremental global routing starts.
+2. The new cells and nets are created, and each changed register input is
+   moved to its new cone.
+3. Cells whose outputs no longer reach a load are removed, back through
+   their inputs: the old cones and their repair buffers, 387 cells.
+   Registers, macros and clock cells stay.
+4. Each new cell goes to the mean of its nets' placed pins, and the detailed
+   placer finds it a free site while every start cell is locked.
+5. The new cells are sized and buffered on estimated wires, with every
+   start cell and every net that the patch left alone held, and start cells
+   still locked.
+6. Every net whose pins changed loses its wires, incremental global routing
+   ends, and detailed routing wires those nets again, with up to three more
+   passes if violations remain.
+7. Fillers go back and the supplies are connected.
+
+The layout's own repair stage (``flow/eco.tcl``, as in release 1.0) then runs
+on the result and changes nothing where timing, slew and capacitance are met,
+and the finish writes the GDS. Neither the tree, the placement of the block
+nor its routing is built again.
+
+Targets
+-------
+
+Release 1.1's sign-off configuration has the same locked limits as release
+1.0's, a ``[frozen]`` table whose start is release 1.0's final DEF, and its
+own bounds on the frozen figures. It keeps the ports, pins, pin order,
+outline, clock tree and placement. The 387 removed cells are listed under
+its exceptions, generated from the ECO's report by
+``eco/frozen_except.py``, since nothing reads them once their cones are
+replaced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - reason
+   * - ``cells_added``
+     - 700
+     - the 582 cells of the new cones and a fifth more for sizing and
+       buffering on their wires
+   * - ``cells_removed``
+     - 400
+     - the old cones' cells, 387 on this patch
+   * - ``cells_resized``
+     - 0
+     - no start cell is sized; only new cells are
+   * - ``cells_moved``
+     - 0
+     - start cells are locked through legalization and repair
+   * - ``nets_rerouted``
+     - 3,000
+     - about 1,300 nets whose pins change, and their neighbours, which the
+       detailed router may wire again around the new wires
+
+The RS-1 comparison starts at ``mesh_rgn_done_number``, whose path into the
+completion number registers had the block's thinnest hold in release 1.0.
+The port buffers keep that path's cells as they were, and
+``make touched_paths`` gives the setup and hold slack at the changed
+registers and at the completion registers in both releases.

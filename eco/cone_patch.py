@@ -6,9 +6,10 @@ given a structural key, built from the registers, ports and cell types below
 it. An endpoint (a register or macro input, or an output port) whose key
 differs between the netlists has changed. The new netlist's cone of each
 changed endpoint is walked from the endpoint down, and a net whose key is
-found in the old netlist is taken from the layout, through the cell that
-drives it there, as long as the routed netlist still holds that cell. The
-rest of the cone becomes new cells. The result is a Tcl file of lists that
+also the key of a net in the routed layout's netlist is taken from there.
+The layout's keys take buffers, hold buffers and pairs of inverters as
+wires, since timing repair adds them. The rest of the cone becomes new
+cells. The result is a Tcl file of lists that
 the ECO script reads, and a short report.
 """
 
@@ -83,9 +84,17 @@ def is_state(master):
 
 
 def function(master):
-    # Size and threshold flavour leave a cell's function alone.
+    # Size and threshold flavour leave a cell's function alone, and a hold buffer is a buffer.
     match = re.match(r"^(.*?)x(p?\d)", master)
-    return match.group(1) if match else master
+    name = match.group(1) if match else master
+    return "BUF" if re.match(r"^HB\d$", name) else name
+
+
+def library_cell(master, directions):
+    """The Liberty cell of a master, whose pins are those of its RVT twin in every flavour."""
+    if master in directions:
+        return master
+    return re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", master)
 
 
 SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR|MAJ|MAJI|FA|HA)\d*$")
@@ -120,7 +129,7 @@ class Netlist:
         for name in self.ports["input"]:
             self.driver[name] = ("port", name, None)
         for name, (master, pins) in self.cells.items():
-            if master not in directions:
+            if library_cell(master, directions) not in directions:
                 sys.exit(f"{path}: no Liberty view of {master}")
             for pin, net in pins.items():
                 if self.direction(master, pin) == "output":
@@ -130,7 +139,7 @@ class Netlist:
         self.from_port = {}
 
     def direction(self, master, pin):
-        known = self.directions[master]
+        known = self.directions[library_cell(master, self.directions)]
         if pin in known:
             return known[pin]
         return known.get(re.sub(r"\[\d+\]$", "", pin), "input")
@@ -169,6 +178,14 @@ class Netlist:
                         self.keys[current] = self.keys[self.inputs(name)[0][1]]
                         stack.pop()
                         continue
+                    # Timing repair splits loads with pairs of inverters, so two in a row are
+                    # one wire. The inner inverter's input already has its key.
+                    if function(master) == "INV":
+                        inner = self.driver.get(self.inputs(name)[0][1])
+                        if inner is not None and inner[0] == "cell" and function(self.cells[inner[1]][0]) == "INV":
+                            self.keys[current] = self.keys[self.inputs(inner[1])[0][1]]
+                            stack.pop()
+                            continue
                     from_port = any(self.from_port[self.keys[input_net]] for _, input_net in self.inputs(name))
                     value = ("cell", function(master), pin, canonical_inputs(
                         function(master), [(input_pin, self.keys[input_net])
@@ -212,8 +229,8 @@ def main():
     table = {}
     old = Netlist(args.old, directions, table)
     new = Netlist(args.new, directions, table)
-    _, layout_cells = read_netlist(args.layout)
-    layout_registers = {register_key(name): name for name, (master, _) in layout_cells.items()
+    layout = Netlist(args.layout, directions, table)
+    layout_registers = {register_key(name): name for name, (master, _) in layout.cells.items()
                         if is_state(master)}
 
     old_points = old.endpoints()
@@ -222,21 +239,23 @@ def main():
     if missing:
         sys.exit(f"endpoints that only one netlist has: {missing[:10]}")
 
-    # Nets of the old netlist that the layout still has, by key, named by their driver there.
-    # Logic behind an input port is not shared: the layout delays some port paths for hold,
-    # so the new cone takes each port through a buffer of its own.
+    # Nets of the layout by key, named by their driver there. The key is taken from the
+    # layout's own netlist, because timing repair may leave a cell's name on a net of the
+    # other polarity. A net driven by logic is preferred to a buffered copy of it. Logic
+    # behind an input port is not shared: the layout delays some port paths for hold, so
+    # the new cone takes each port through a buffer of its own.
     in_layout = {}
-    for net, source in old.driver.items():
-        key = old.key(net)
-        if key in in_layout or source[0] == "port" or old.from_port[key]:
+    for net, source in sorted(layout.driver.items()):
+        if source[0] == "port":
+            continue
+        key = layout.key(net)
+        if layout.from_port[key]:
             continue
         _, name, pin = source
-        master, _ = old.cells[name]
-        if is_state(master):
-            if register_key(name) in layout_registers:
-                in_layout[key] = ("pin", layout_registers[register_key(name)], pin)
-        elif name in layout_cells and layout_cells[name][1].get(pin) is not None:
-            in_layout[key] = ("pin", name, pin)
+        rank = 1 if function(layout.cells[name][0]) == "BUF" else 0
+        if key not in in_layout or rank < in_layout[key][0]:
+            in_layout[key] = (rank, ("pin", name, pin))
+    in_layout = {key: reference for key, (_, reference) in in_layout.items()}
 
     # Synthesis maps unchanged logic differently too, so only the registers that the RTL
     # change reaches are patched. The equivalence check of the result covers the rest.
