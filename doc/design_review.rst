@@ -283,6 +283,7 @@ fail on the release 1.0 RTL with seed 1, in the simulator and in Verilator.
      - Release 1.1. Dones match only entries whose region the engine has
        taken, as marks and retires already do. The term comes from flops, so
        timing is unchanged.
-     - ``+test=resync``, a stale done while the region waits at the offer
-       (release 1.0 leaves no entry and ERROR.RGN_DONE clear); the message
-       model and its bad case ``model_done_at_offer``
+     - ``+test=resync``, a stale done while the region waits at the offer,
+       also run alone as ``+test=stale_done`` (release 1.0 releases the
+       entry, so STATUS shows seven of eight, and leaves ERROR.RGN_DONE
+       clear); the message model and its bad case ``model_done_at_offer``

@@ -1380,6 +1380,11 @@ are these.
      - a region offered on the stream across shift mode, taken on a
        ``scan_clk`` edge, then a reset and traffic
 
+From release 1.1 the bench also has ``+test=stale_done``, the stale done at
+the offer alone. It is not one of the twelve sign-off runs, since
+``+test=resync`` holds the same case. It shows the case on release 1.0's RTL,
+where the second-done sweep ends that run first.
+
 The remote model answers every flit with its cumulative acknowledge, a repeat
 that it discards too. In every run it drops the acknowledges it holds while the
 div2 reset pin is low, as an adapter reset of that domain does. The link layer model sends PATH_UP to a lost path
@@ -1558,7 +1563,7 @@ down to the nets that the routed layout still drives with the same key, and
 the rest of the cone becomes new cells. An input port that feeds new logic
 gets a buffer of its own beside the port, so its routed net to the
 completion registers keeps its hold buffers. On this patch 153 register
-inputs change, and the new cones hold 582 cells, 18 of them port buffers.
+inputs change, and the new cones hold 575 cells, 18 of them port buffers.
 
 The ECO script
 --------------
@@ -1570,7 +1575,7 @@ and finds every object by name or by query.
 2. The new cells and nets are created, and each changed register input is
    moved to its new cone.
 3. Cells whose outputs no longer reach a load are removed, back through
-   their inputs: the old cones and their repair buffers, 387 cells.
+   their inputs: the old cones and their repair buffers, 386 cells.
    Registers, macros and clock cells stay.
 4. Each new cell goes to the mean of its nets' placed pins, and the detailed
    placer finds it a free site while every start cell is locked.
@@ -1593,7 +1598,7 @@ Targets
 Release 1.1's sign-off configuration has the same locked limits as release
 1.0's, a ``[frozen]`` table whose start is release 1.0's final DEF, and its
 own bounds on the frozen figures. It keeps the ports, pins, pin order,
-outline, clock tree and placement. The 387 removed cells are listed under
+outline, clock tree and placement. The 386 removed cells are listed under
 its exceptions, generated from the ECO's report by
 ``eco/frozen_except.py``, since nothing reads them once their cones are
 replaced.
@@ -1606,11 +1611,11 @@ replaced.
      - reason
    * - ``cells_added``
      - 700
-     - the 582 cells of the new cones and a fifth more for sizing and
+     - the 575 cells of the new cones and a fifth more for sizing and
        buffering on their wires
    * - ``cells_removed``
      - 400
-     - the old cones' cells, 387 on this patch
+     - the old cones' cells, 386 on this patch
    * - ``cells_resized``
      - 0
      - no start cell is sized; only new cells are

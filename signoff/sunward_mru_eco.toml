@@ -9,9 +9,9 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "release 1.1 changes the resync walker's logic by a functional ECO on the signed-off release 1.0 layout; the cells under except (in the generated include) formed the old fan-in cones of the register inputs that the ECO replaces, and are removed because nothing reads them afterwards"
 
 # ECO TARGETS
-# The patch replaces the fan-in cones of 153 register inputs with 582 cells of
+# The patch replaces the fan-in cones of 153 register inputs with 575 cells of
 # the resynthesized RTL (18 of them port buffers), which sizing and buffering
-# may grow by a fifth. Only the old cones' cells go (387 of them), no start
+# may grow by a fifth. Only the old cones' cells go (386 of them), no start
 # cell moves or changes size, and the router may move the neighbours of about
 # 1,300 changed nets once more.
 [[goal]]
