@@ -20,8 +20,14 @@ TABLES = ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall", "rise_
 
 
 def read_liberty(path):
-    """Pin name -> {'cap': float, 'arcs': {(related, type, table, arc number): [values]}}."""
+    """Pin name -> {'cap': float, 'arcs': {(related, type, table, arc number): (indices, [values])}}.
+
+    A table's indices are those of its template, so that two tables are compared entry by
+    entry only where they were taken at the same slews and loads."""
     pins = {}
+    templates = {}
+    template = None
+    indices = None
     pin = None
     related = None
     timing_type = None
@@ -29,6 +35,14 @@ def read_liberty(path):
     values = None
     for line in path.read_text().splitlines():
         text = line.strip()
+        match = re.match(r"lu_table_template\((\w+)\)", text)
+        if match:
+            template = templates.setdefault(match.group(1), [])
+            continue
+        match = re.match(r'index_\d\("([^"]*)"\)', text)
+        if match and template is not None and pin is None:
+            template.append(match.group(1))
+            continue
         match = re.match(r'pin\("?([^")]+)"?\)\s*\{', text)
         if match:
             pin = pins.setdefault(match.group(1), {"cap": None, "arcs": {}})
@@ -38,7 +52,7 @@ def read_liberty(path):
         if values is not None:
             values.extend(float(v) for v in re.findall(r"-?[0-9.]+(?:e-?[0-9]+)?", text.replace("values", "")))
             if text.endswith(");"):
-                pin["arcs"][(related, timing_type, table, pin.get("groups", 0))] = values
+                pin["arcs"][(related, timing_type, table, pin.get("groups", 0))] = (indices, values)
                 values = None
             continue
         match = re.match(r"capacitance\s*:\s*([-0-9.e]+)\s*;", text)
@@ -58,15 +72,16 @@ def read_liberty(path):
         if match:
             timing_type = match.group(1)
             continue
-        match = re.match(r"(\w+)\(\w*\)\s*\{", text)
+        match = re.match(r"(\w+)\((\w*)\)\s*\{", text)
         if match and match.group(1) in TABLES:
             table = match.group(1)
+            indices = tuple(templates.get(match.group(2), [match.group(2)]))
             continue
         if text.startswith("values("):
             values = []
             values.extend(float(v) for v in re.findall(r"-?[0-9.]+(?:e-?[0-9]+)?", text[len("values"):]))
             if text.endswith(");"):
-                pin["arcs"][(related, timing_type, table, pin.get("groups", 0))] = values
+                pin["arcs"][(related, timing_type, table, pin.get("groups", 0))] = (indices, values)
                 values = None
     if not pins:
         raise SystemExit(f"views_compare: no pins read from {path}")
@@ -91,10 +106,12 @@ def compare_liberty(old_path, new_path, cap_limit, time_limit):
             if key not in a["arcs"] or key not in b["arcs"]:
                 notes.append(f"{label} only in {'the new' if key in b['arcs'] else 'the old'} release")
                 continue
-            va, vb = a["arcs"][key], b["arcs"][key]
-            if len(va) != len(vb):
-                notes.append(f"{label}: new table of {len(vb)} entries for {len(va)}, "
-                             f"worst entry {max(va):.2f} -> {max(vb):.2f}")
+            (ia, va), (ib, vb) = a["arcs"][key], b["arcs"][key]
+            if ia != ib or len(va) != len(vb):
+                delta = max(vb) - max(va)
+                if abs(delta) > time_limit:
+                    notes.append(f"{label}: worst entry {max(va):.2f} -> {max(vb):.2f} ps "
+                                 f"(tables at other slews or loads)")
                 continue
             delta = max((y - x for x, y in zip(va, vb)), key=abs)
             if abs(delta) > time_limit:
