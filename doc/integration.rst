@@ -24,6 +24,47 @@ The ingress proof, the floorplan check and the equivalence target run in CI
 and were not part of this run.
 
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0's routed layout with a functional ECO of the resync
+walker, which fixes two faults in its handling of ``mesh_rgn_done`` (RS-1 and
+RS-2 of the design review). The ports and registers document, section Dones,
+gives the outcome of a done at every delay around a release in both releases.
+For the chip team the release changes this.
+
+- Function. A second done on the port in the cycle before its entry's release
+  now restarts the wait, where release 1.0 lost it with no error. A done for a
+  region that waits at the offer is now ignored and sets ERROR.RGN_DONE, where
+  release 1.0 released the entry and cleared the region. A copy engine that
+  repeats a done must still do so before it takes the region again.
+- Timing arcs. ``mesh_rgn_done_number`` now also feeds the walker's release
+  decision in the cycle it arrives, so its setup requirement to ``clk_core``
+  in func at SS rose from at most 17.5 ps to at most 241.5 ps (worst table
+  entry of each bit), and from at most -29.8 ps to at most 112.6 ps at FF.
+  That is still inside the 375 ps budget of the port (see Port budgets), and
+  sign-off meets it. Its hold requirement fell by up to 69 ps, and that of
+  ``mesh_rgn_done_valid`` stayed within 1 ps while its setup requirement
+  rose by up to 31 ps. The input capacitance of the 18 completion pins moved
+  by -5.8 to +3.6 fF, since each now also drives a buffer of the ECO and its
+  wire was routed again. Elsewhere the arcs moved by a few picoseconds: the
+  detailed router also wired four ``clk_core`` leaf nets again beside the new
+  wires. At SS the clock-to-output arcs of ``mesh_cpl_tag``,
+  ``mesh_rgn_valid`` and path B moved by -13 to +11 ps, the setup
+  requirement of ``mesh_rgn_ready`` rose by 9 ps, and path B's input
+  requirements moved by up to 2 ps, except ``pb_sb_valid``, whose hold
+  requirement rose by 9 ps at SS and 4 ps at FF. Path A's arcs moved by less
+  than 0.5 ps.
+- Power. The sign-off's power at TT on the workload moved from 198.66 to
+  198.68 mW, and the static drop stays as given under Power.
+
+It does not change the outline, the pins and their order, the LEF, the scan
+chains, the clocks and their tree, the resets, the port budgets, the supply
+grid and its feed points, or the SRAM views. The figures above come from the
+trial sign-off of release 1.1 and its views, compared by
+``eco/views_compare.py`` with release 1.0's; the clean run's record in
+``runs/release-1.1.rst`` gives the same comparison on the release layout.
+
 Pins
 ====
 
