@@ -19,3 +19,23 @@ sunward_mru,setup_slack_ns,0.030658
 sunward_mru,synth_cells,54293
 sunward_mru,timed_endpoints,64060
 sunward_mru,wire_length_um,995306
+sunward_mru-eco,bench_ack_to_retire_cycles,7
+sunward_mru-eco,bench_ingress_to_flit_cycles,8
+sunward_mru-eco,bench_line_rate_pct,77.75
+sunward_mru-eco,bench_path_down_to_last_flit_cycles,7
+sunward_mru-eco,bench_peak_rate_pct,100
+sunward_mru-eco,bench_tracker_depth,201
+sunward_mru-eco,cell_area_um2,10499
+sunward_mru-eco,core_area_um2,60063
+sunward_mru-eco,die_area_um2,61141.7
+sunward_mru-eco,excepted_endpoints,998
+sunward_mru-eco,exceptions,8
+sunward_mru-eco,hold_slack_ns,0.008103
+sunward_mru-eco,max_delays_ns,0.9398
+sunward_mru-eco,period_ns,0.9398
+sunward_mru-eco,power_mw,198.685
+sunward_mru-eco,rate_at_round_trip,99.0249
+sunward_mru-eco,setup_slack_ns,0.030924
+sunward_mru-eco,synth_cells,54529
+sunward_mru-eco,timed_endpoints,64060
+sunward_mru-eco,wire_length_um,1.00869e+06
