@@ -23,6 +23,11 @@ and FF, and the views check. The clock tree report measures 57.9 ps of
 The ingress proof, the floorplan check and the equivalence target run in CI
 and were not part of this run.
 
+Release 1.1, the functional ECO described below, is signed off too, by its
+own configuration in the clean ``make signoff`` of ``runs/release-1.1.rst``,
+which rebuilt release 1.0 as well. The other figures in these notes are
+release 1.0's, and release 1.1's differ from them only as that section says.
+
 
 Release 1.1
 ===========
@@ -55,15 +60,18 @@ For the chip team the release changes this.
   requirements moved by up to 2 ps, except ``pb_sb_valid``, whose hold
   requirement rose by 9 ps at SS and 4 ps at FF. Path A's arcs moved by less
   than 0.5 ps.
+- Clocks. The tree's cells are release 1.0's, in their places. With the four
+  leaf nets wired again, ``clk_core``'s skew stays 57.9 ps at SS and 51.8 ps
+  at FF, and ``clk_div2``'s moved from 14.4 to 16.3 ps at SS and from 22.8 to
+  23.7 ps at FF (the project's clock tree report).
 - Power. The sign-off's power at TT on the workload moved from 198.66 to
-  198.68 mW, and the static drop stays as given under Power.
+  198.68 mW, and the static drop stays 1.22% on VDD and 1.23% on VSS.
 
 It does not change the outline, the pins and their order, the LEF, the scan
-chains, the clocks and their tree, the resets, the port budgets, the supply
-grid and its feed points, or the SRAM views. The figures above come from the
-trial sign-off of release 1.1 and its views, compared by
-``eco/views_compare.py`` with release 1.0's; the clean run's record in
-``runs/release-1.1.rst`` gives the same comparison on the release layout.
+chains, the clocks' sources and the tree's cells, the resets, the port
+budgets, the supply grid and its feed points, or the SRAM views. The figures above come from
+``eco/views_compare.py`` on the two releases' views in the clean run of
+``runs/release-1.1.rst``, whose report is also excerpted there.
 
 Pins
 ====
