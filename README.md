@@ -108,10 +108,9 @@ typical-only SRAM views.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout; it passed on a
-clean clone with an empty HOME in 32 minutes (1,942 s) at commit `100cbab`, with a first
-clean `make signoff` and the own checks of a trial layout running beside it (that clean run
-then ran out of memory and was started again alone). Release 1.0's CI took 15 minutes on an
-idle machine, and release 1.1's checks add about 90 s. It runs the
+clean clone with an empty HOME in 24 minutes (1,438 s) at commit `0e607a6`, alone on the
+machine (release 1.0's CI took 15 minutes; an earlier run at `100cbab`, beside other jobs,
+took 32). It runs the
 sign-off command's lock, design, bench, coverage and mutant checks on release 1.0, and
 release 1.1's lock, design and bench checks on the patched copy, synthesis, the
 floorplan and placement, the floorplan and scan check with its bad case, an early sign-off
