@@ -239,9 +239,9 @@ Release bar, CI and what was not run
   faults``, with ``record`` matching all 22 recorded figures (``22 of 22 items passed``),
   in 1,688 s.
 
-- CI (``.ci/run``) passed on a clean clone with an empty HOME in 1,942 s at ``100cbab``,
-  which differs from the release commit only in the tools list and the integration notes. It ran beside the
-  first clean run and a trial's own checks, so that time is not an idle machine's.
+- CI (``.ci/run``) passed on a clean clone with an empty HOME in 1,438 s at ``0e607a6``,
+  alone on the machine, after this run; that commit differs from the release commit only in
+  records and documents. An earlier CI at ``100cbab`` passed in 1,942 s beside other jobs.
 - A trial sign-off of the first ECO, whose cone generator took layout nets by their
   drivers' names, failed ``equiv``, ``rtl`` and ``gatesim`` on all 153 changed registers:
   release 1.0's timing repair had left cell ``_067077_`` on a net of the other polarity.
