@@ -638,9 +638,60 @@ waits for the log sweep, and the sideband ``ready`` rises at the second div4
 edge after the release when the release falls between two div4 edges.
 
 A core reset takes effect on a div4 edge, the first one 2 or more core cycles
-after ``rst_core_n`` falls (2 to 6 core cycles). The sideband ``ready`` is low
-from that edge on, and the div2 ports close from the first div2 edge after the
-pin falls, which can be a few cycles before the core enters reset.
+after ``rst_core_n`` falls (2 to 6 core cycles). Counted in edges, F is the
+first rising edge of ``clk_core`` after the pin falls and E is the first div4
+edge after F, so E comes 1 to 4 core cycles after F. A fall that misses the
+setup time of F is taken at the next edge, which then becomes F. The core cycle
+that begins at E is the first one in reset, and the core registers take their
+reset values at E + 1. The sideband ``ready`` is low from E on, and the div2
+ports close from the first div2 edge after the pin falls, which can be a few
+cycles before the core enters reset.
+
+The mesh ports close at reset entry as the next table gives. A transfer at an
+edge is one for which valid and ready are both high at that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 22 34
+
+   * - port
+     - last transfer
+     - closed from the cycle that begins at
+     - releases
+   * - ``mesh_wr_ready``
+     - beat at E
+     - E
+     - 1.2. In 1.0 and 1.1 the last beat is accepted at E + 1, and ready is
+       low from the cycle that begins at E + 1 (known fault RR-5).
+   * - ``mesh_cpl_valid``
+     - completion at E + 1
+     - E + 1
+     - 1.0, 1.1 and 1.2
+   * - ``mesh_rgn_valid``
+     - region at E + 1
+     - E + 1
+     - 1.0, 1.1 and 1.2
+   * - ``mesh_rgn_done_valid``
+     - done at E - 1, whose effect the reset clears
+     - E - 1, so a done at E or later is ignored
+     - 1.0, 1.1 and 1.2
+
+A beat accepted at E is lost with the protocol state, as is every line not yet
+completed. In releases 1.0 and 1.1, ``mesh_wr_ready`` is a register that E
+still loads from the cycle before, so a beat can be accepted at E + 1, and it
+is dropped because the input register takes its reset value at that edge. From
+release 1.2 the register closes a cycle ahead of the reset, so no beat is
+accepted in a cycle in reset.
+
+``mesh_cpl_valid`` and ``mesh_rgn_valid`` are also registers that E still
+loads from the state before the reset, so each can be high in the first cycle
+in reset. A completion taken at E + 1 belongs to a line that every live path had
+acknowledged before the reset, and one not taken then is lost. A region taken
+at E + 1 is forgotten by the walker, as every copy in progress at the reset is,
+and the log sweep after the reset sets its bit again. A done on
+``mesh_rgn_done`` at E or later is ignored. One at an earlier edge reaches the
+resync table, which the reset then clears, so no done before the reset has a
+lasting effect.
 
 .. list-table::
    :header-rows: 1
