@@ -68,3 +68,45 @@ ECO_VIEWS_COMPARE = $(ECO_RUN)/views_compare.txt
 views_compare:
 	python3 eco/views_compare.py build/views $(ECO_RUN)/views > $(ECO_VIEWS_COMPARE)
 	@grep -v '^  ' $(ECO_VIEWS_COMPARE)
+
+# RELEASE 1.2
+# The copy for release 1.2 takes release 1.1's patches and its own: the mesh
+# write port closed at core reset entry, then the skid register and full flag
+# removed, and the bench and proof changes that go with them.
+ECO12_DIR      = build/eco12
+ECO12_SOURCE   = $(ECO12_DIR)/src
+ECO12_RUN      = $(ROOT)/$(ECO12_DIR)/run
+ECO12_PATCHES  = eco/rtl.patch eco/bench.patch eco/rtl_1_2_reset_entry.patch eco/rtl_1_2_recovery.patch \
+                 eco/bench_1_2.patch
+ECO12_DESIGN   = $(ECO12_SOURCE).json
+
+.PHONY: eco12_source eco12_patch
+
+eco12_source:
+	@$(MAKE) --no-print-directory eco_source ECO_SOURCE=$(ECO12_SOURCE) ECO_RUN=$(ECO12_RUN) \
+	  ECO_PATCHES="$(ECO12_PATCHES)"
+
+# GATE CHANGES
+# The removed registers are those that the RTL patch deletes. The full flag
+# and the skid register's valid flag are low from every reset on, which the
+# ingress proof shows, so their loads see a constant. The mesh write ready
+# takes the complement of the core reset a cycle ahead.
+ECO12_REMOVE    = u_ingress.skid_* u_sequencer.full_q u_completion.retire_q
+ECO12_CONSTANTS = u_sequencer.full_q=0 u_ingress.skid_valid_q=0
+ECO12_TERMS     = u_ingress.mesh_wr_ready/D=!u_clock_reset.u_sync_core.reset_ahead[0]
+ECO12_PATCH     = $(ECO12_RUN)/patch/patch.tcl
+ECO12_START     = $(PNR_WORK)/results/asap7/sunward_mru/$(ECO_VARIANT)
+
+eco12_patch:
+	@mkdir -p $(ECO12_RUN)/patch
+	@key=$$( { cat $(ECO12_START)/6_final.v eco/recovery_patch.py; \
+	  echo '$(ECO12_REMOVE) $(ECO12_CONSTANTS) $(ECO12_TERMS)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(ECO12_PATCH) ] && [ "$$key" = "$$(cat $(ECO12_RUN)/patch/stamp 2>/dev/null)" ]; then \
+	  echo "eco12_patch: inputs unchanged, kept"; \
+	else \
+	  rm -f $(ECO12_RUN)/patch/stamp && \
+	  python3 eco/recovery_patch.py --layout $(ECO12_START)/6_final.v --libraries $(SYNTH_DIR)/libraries.txt \
+	    --remove $(ECO12_REMOVE) --constant $(ECO12_CONSTANTS) --term '$(ECO12_TERMS)' \
+	    --tcl $(ECO12_PATCH) --report $(ECO12_RUN)/patch/report.txt && \
+	  echo "$$key" > $(ECO12_RUN)/patch/stamp; \
+	fi
