@@ -77,7 +77,7 @@ ECO12_DIR      = build/eco12
 ECO12_SOURCE   = $(ECO12_DIR)/src
 ECO12_RUN      = $(ROOT)/$(ECO12_DIR)/run
 ECO12_PATCHES  = eco/rtl.patch eco/bench.patch eco/rtl_1_2_reset_entry.patch eco/rtl_1_2_recovery.patch \
-                 eco/bench_1_2.patch
+                 eco/bench_1_2.patch eco/proofs_1_2.patch
 ECO12_DESIGN   = $(ECO12_SOURCE).json
 
 .PHONY: eco12_source eco12_patch
@@ -109,4 +109,57 @@ eco12_patch:
 	    --remove $(ECO12_REMOVE) --constant $(ECO12_CONSTANTS) --term '$(ECO12_TERMS)' \
 	    --tcl $(ECO12_PATCH) --report $(ECO12_RUN)/patch/report.txt && \
 	  echo "$$key" > $(ECO12_RUN)/patch/stamp; \
+	fi
+
+# PROOFS
+# The occupancy proof and its bad case are the release 1.2 copy's own, as
+# eco/proofs_1_2.patch gives them. The side-by-side proof compares release
+# 1.2's ingress and sequencer with those of a copy that holds release 1.1
+# with the reset entry change alone.
+RESET_ENTRY_DIR     = $(ECO_DIR)/reset_entry
+RESET_ENTRY_PATCHES = eco/rtl.patch eco/rtl_1_2_reset_entry.patch
+
+.PHONY: reset_entry_source ingress_full_proof_1_2 ingress_full_proof_1_2_bad recovery_proof recovery_proof_bad
+
+reset_entry_source:
+	@$(MAKE) --no-print-directory eco_source ECO_SOURCE=$(RESET_ENTRY_DIR)/src ECO_RUN=$(ROOT)/$(RESET_ENTRY_DIR)/run \
+	  ECO_PATCHES="$(RESET_ENTRY_PATCHES)"
+
+ingress_full_proof_1_2: eco12_source
+	@$(MAKE) --no-print-directory -C $(ECO12_SOURCE) ingress_full_proof
+
+ingress_full_proof_1_2_bad: eco12_source
+	@$(MAKE) --no-print-directory -C $(ECO12_SOURCE) ingress_full_proof_bad
+
+# SIDE BY SIDE
+# A k-induction proof that release 1.2's ingress and sequencer give the
+# outputs of the reset entry copy's, from reset, with mid-run core resets.
+# The bad case is a removal that also loses the path B stall at admission,
+# and a bounded search from reset must show an output apart.
+RECOVERY_PROOF_DIR = $(ROOT)/build/proofs
+
+recovery_proof: reset_entry_source eco12_source
+	@mkdir -p $(RECOVERY_PROOF_DIR)
+	@TMPDIR=/tmp timeout 600 sby -f -d $(RECOVERY_PROOF_DIR)/recovery_rtl tests/recovery_1_2_proof.sby rtl \
+	  > $(RECOVERY_PROOF_DIR)/recovery_rtl.log 2>&1; status=$$?; \
+	grep -E 'summary: (engine|successful|failed)' $(RECOVERY_PROOF_DIR)/recovery_rtl.log; \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS, rc=0)' $(RECOVERY_PROOF_DIR)/recovery_rtl.log \
+	   && grep -q 'successful proof by k-induction' $(RECOVERY_PROOF_DIR)/recovery_rtl.log; then \
+	  echo "recovery_proof: passed"; \
+	else \
+	  echo "recovery_proof: failed, exit $$status"; exit 1; \
+	fi
+
+recovery_proof_bad: reset_entry_source eco12_source
+	@mkdir -p $(RECOVERY_PROOF_DIR)
+	@TMPDIR=/tmp timeout 600 sby -f -d $(RECOVERY_PROOF_DIR)/recovery_bad tests/recovery_1_2_proof.sby bad \
+	  > $(RECOVERY_PROOF_DIR)/recovery_bad.log 2>&1; \
+	grep -E 'summary: (engine|counterexample|  failed)' $(RECOVERY_PROOF_DIR)/recovery_bad.log; \
+	if grep -q 'DONE (PASS' $(RECOVERY_PROOF_DIR)/recovery_bad.log; then \
+	  echo "recovery_proof_bad: the proof passed on tests/cases/recovery_path_b_stall/mru_ingress.sv"; exit 1; \
+	elif grep -q 'DONE (FAIL, rc=2)' $(RECOVERY_PROOF_DIR)/recovery_bad.log \
+	     && grep -q 'summary: counterexample trace: ' $(RECOVERY_PROOF_DIR)/recovery_bad.log; then \
+	  echo "recovery_proof_bad: the proof failed on tests/cases/recovery_path_b_stall/mru_ingress.sv, as it must"; \
+	else \
+	  echo "recovery_proof_bad: the proof did not reach a counterexample"; exit 1; \
 	fi
