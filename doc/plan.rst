@@ -626,6 +626,10 @@ domain. In shift mode the functional resets are held inactive. All
 other flops have a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one.
 
+Scan shift leaves every scan flop in an arbitrary state, so a core reset must
+follow shift exit before any traffic. The block's behaviour is specified only
+from the first cycle after that reset ends.
+
 No port accepts a transfer while the logic behind it is in reset. Sunward-MRU
 ports and registers, section Resets, lists each port.
 
