@@ -1389,6 +1389,14 @@ the offer alone. It is not one of the twelve sign-off runs, since
 ``+test=resync`` holds the same case. It shows the case on release 1.0's RTL,
 where the second-done sweep ends that run first.
 
+From release 1.2 the bench checks the mesh ports at core reset entry against
+the interface's table, and ``+test=reset_message`` ends with eight more core
+resets. In these the pin falls in each core cycle of a div4 period, twice, with
+a write beat offered in every cycle, so that beat 0 and beat 1 each meet the
+first cycle in reset in every phase. A region waits at the offer and
+completions back up meanwhile. With this bench, release 1.1's RTL fails
+``resets`` and ``reset_message``.
+
 The remote model answers every flit with its cumulative acknowledge, a repeat
 that it discards too. In every run it drops the acknowledges it holds while the
 div2 reset pin is low, as an adapter reset of that domain does. The link layer model sends PATH_UP to a lost path

@@ -1,24 +1,3 @@
---- a/design.json
-+++ b/design.json
-@@ -65,6 +65,7 @@
-       "+test=wrap",
-       "+test=registers",
-       "+test=reset_message",
-+      "+test=reset_entry",
-       "+test=shift"
-     ]
-   },
---- a/tb/bench.mk
-+++ b/tb/bench.mk
-@@ -1,7 +1,7 @@
- include tools/sim.mk
- 
- BENCH_TOP    = sunward_mru_tb
--BENCH_RUNS   = workload short_rtt path_loss retrain loss_regions resync path_up resets wrap registers reset_message shift
-+BENCH_RUNS   = workload short_rtt path_loss retrain loss_regions resync path_up resets wrap registers reset_message reset_entry shift
- BENCH_PERIOD = 0.9398
- BENCH_SEED  ?= 1
- BENCH_DIR    = build/bench
 --- a/tb/sunward_mru_tb.sv
 +++ b/tb/sunward_mru_tb.sv
 @@ -277,6 +277,25 @@
@@ -83,7 +62,15 @@
      if (div4_at(k)) begin
        for (int p = 0; p < 2; p++)
          if (port_shut(DIV4, k) && sb_ready[p] === 1'b1)
-@@ -2078,6 +2097,89 @@
+@@ -2005,6 +2024,7 @@
+       path_up(1);
+     end
+     reset_sideband_sweep();
++    reset_entry_sweep();
+     drain_and_pass();
+   endtask
+ 
+@@ -2078,6 +2098,89 @@
      end
    endtask
  
@@ -96,9 +83,10 @@
 +
 +  // The core reset pin falls in each of the four core cycles of a div4 period while a write beat is
 +  // offered in every cycle. The second round moves the beats by a cycle, so that beat 0 and beat 1
-+  // each meet the first cycle in reset in every phase. The log is left all ones, so a region from it
-+  // waits at the offer, and completions back up behind a ready that is low a quarter of the time.
-+  task automatic run_reset_entry();
++  // each meet the first cycle in reset in every phase. Every core reset leaves the log all ones, so a
++  // region from it waits at the offer, and completions back up behind a ready that is low a quarter of
++  // the time.
++  task automatic reset_entry_sweep();
 +    longint acts;
 +    longint start;
 +    longint last_taken;
@@ -167,17 +155,8 @@
 +      path_up(1);
 +    end
 +    cpl_percent = 100;
-+    drain_and_pass();
 +  endtask
 +
    // A path comes up while full-rate writes run on the other, with its PATH_UP taken at each offset to the
    // lines in the ingress. Every line reaches both path pins within the ingress-to-flit limit.
    task automatic path_up_rate_sweep();
-@@ -2690,6 +2792,7 @@
-       "resets":       begin bring_up(1, 1, 1); run_resets(); end
-       "wrap":         begin bring_up(1, 1, 1); run_wrap(); end
-       "reset_message": begin bring_up(1, 1, 1); run_reset_message(); end
-+      "reset_entry":  begin bring_up(1, 1, 0); run_reset_entry(); end
-       "registers":    begin bring_up(0, 0, 0); run_registers(); end
-       "shift":        begin bring_up(1, 1, 1); run_shift(); end
-       default:        fail($sformatf("unknown test %s", test));
