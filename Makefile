@@ -44,29 +44,44 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # CONTINUOUS INTEGRATION
-# The layout checks run on the clock-tree stage here, with parasitics
-# estimated from placement. The crossings are judged at SS alone: hold at FF
+# The function checks and proofs run beside the layout part, each part's
+# steps one after another. The layout checks run on the clock-tree stage
+# here, with parasitics estimated from placement. The crossings are judged at SS alone: hold at FF
 # is repaired again after global route, and on release-1.0 a div4 to core
 # crossing read -1.7 ps at FF on the tree's estimate and +54.4 ps routed.
 # make signoff judges both corners on the routed layout.
-ci: function eco_ci place check_floorplan check_floorplan_bad early four_state ingress_full_proof ingress_full_proof_bad
-	$(MAKE) --no-print-directory equivalence NETLIST=$(PNR_RESULTS)/3_place.v SCAN=1
-	$(MAKE) --no-print-directory cts_views
-	$(MAKE) --no-print-directory scan_flush scan_flush_bad reset_state_netlist crossing_report_slow \
+.PHONY: ci_function ci_layout
+
+ci:
+	$(MAKE) --no-print-directory -j 2 ci_function ci_layout
+
+ci_function:
+	$(MAKE) --no-print-directory -j1 function
+	$(MAKE) --no-print-directory -j1 eco12_ci
+	$(MAKE) --no-print-directory -j1 ingress_full_proof ingress_full_proof_bad ingress_full_proof_1_2 \
+	  ingress_full_proof_1_2_bad recovery_proof recovery_proof_bad
+
+ci_layout:
+	$(MAKE) --no-print-directory -j1 place check_floorplan check_floorplan_bad early four_state
+	$(MAKE) --no-print-directory -j1 equivalence NETLIST=$(PNR_RESULTS)/3_place.v SCAN=1
+	$(MAKE) --no-print-directory -j1 cts_views
+	$(MAKE) --no-print-directory -j1 scan_flush scan_flush_bad reset_state_netlist crossing_report_slow \
 	  crossing_report_bad clock_tree_report clock_tree_report_bad CHECK_STAGE=4_cts
 
 # FULL SIGN-OFF
-# Both releases are built and judged from this checkout. Release 1.0 is the
+# Every release is built and judged from this checkout. Release 1.0 is the
 # routed layout with its own configuration. Release 1.1 is the functional
-# ECO on that layout (eco/), judged by its own configuration, whose own
-# checks run in the patched copy on the ECO's layout. The target fails if
-# anything fails, and the runs' figures go to runs/signoff.csv.
+# ECO on that layout, and release 1.2 the recovery ECO on release 1.1's
+# (eco/). Each ECO is judged by its own configuration, and its own checks
+# run in its patched copy on its layout. The target fails if anything
+# fails, and the runs' figures go to runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
 
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff_1_0 || status=1; \
 	$(MAKE) --no-print-directory signoff_1_1 || status=1; \
+	$(MAKE) --no-print-directory signoff_1_2 || status=1; \
 	exit $$status
 
 # The project's own checks run on the routed layout with the sign-off's
@@ -92,7 +107,7 @@ ECO_SIGNOFF    = $(ECO_DIR)/run/signoff/full
 # The ECO's layout, its exceptions for the frozen check, and its hand-off
 # views, made in the copy from the ECO's layout and compared with release
 # 1.0's.
-layout_1_1: eco_layout
+layout_1_1: layout eco_layout
 	python3 eco/frozen_except.py $(ECO_REPORTS)/5_3_eco_functional.txt signoff/sunward_mru_eco.frozen.toml
 	$(ECO_COPY_MAKE) -o finish views
 	$(MAKE) --no-print-directory views_compare
@@ -113,6 +128,41 @@ eco_ci: eco_source
 # The ECO's function checks on the patched copy.
 eco_function: eco_source
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco_function
+
+# RELEASE 1.2
+ECO12_CONFIG    = signoff/sunward_mru_eco12.toml
+ECO12_COPY_MAKE = $(MAKE) --no-print-directory -C $(ECO12_SOURCE) PNR_WORK=$(PNR_WORK) PNR_VARIANT=$(ECO12_VARIANT)
+ECO12_SIGNOFF   = $(ECO12_DIR)/run/signoff/full
+ECO12_TOUCHED   = TOUCHED_GROUPS=$(ROOT)/eco/touched_1_2.tcl TOUCHED_BAD=touched_paths_early_mesh
+
+.PHONY: signoff_1_2 layout_1_2 eco12_ci
+
+# The ECO's layout, its exceptions for the frozen check, and its hand-off
+# views, made in the copy and compared with release 1.1's.
+layout_1_2: layout_1_1 eco12_layout
+	python3 eco/frozen_except.py $(ECO12_REPORTS)/5_3_eco_recovery.txt signoff/sunward_mru_eco12.frozen.toml \
+	  "$$(printf 'These cells are the removed registers, the logic that only they read or that\ntheir constant values made redundant, and the clock buffers left without\nsinks.')"
+	$(ECO12_COPY_MAKE) -o finish views
+	python3 eco/views_compare.py $(ECO_RUN)/views $(ECO12_RUN)/views > $(ECO12_RUN)/views_compare.txt
+	@grep -v '^  ' $(ECO12_RUN)/views_compare.txt
+
+# The touched paths of release 1.2 are reported on release 1.1's layout
+# with its sign-off parasitics too, for the run record to compare.
+signoff_1_2: layout_1_2
+	status=0; \
+	signoff run $(ECO12_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO12_SIGNOFF) || status=1; \
+	$(ECO12_COPY_MAKE) -o finish four_state layout_checks touched_paths touched_paths_bad $(ECO12_TOUCHED) \
+	  CHECK_STAGE=6_final CHECK_SPEF_SLOW=$(ROOT)/$(ECO12_SIGNOFF)/parasitics/SS.spef \
+	  CHECK_SPEF_FAST=$(ROOT)/$(ECO12_SIGNOFF)/parasitics/FF.spef || status=1; \
+	$(ECO_COPY_MAKE) -o finish touched_paths $(ECO12_TOUCHED) TOUCHED_TAG=_1_2 CHECK_STAGE=6_final \
+	  CHECK_SPEF_SLOW=$(ROOT)/$(ECO_SIGNOFF)/parasitics/SS.spef \
+	  CHECK_SPEF_FAST=$(ROOT)/$(ECO_SIGNOFF)/parasitics/FF.spef || status=1; \
+	$(ECO12_COPY_MAKE) views_check views_check_bad VIEWS_RUN=full || status=1; \
+	exit $$status
+
+# CI judges the newest release's lock, design and bench on its patched copy.
+eco12_ci: eco12_source
+	signoff run $(ECO12_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco12_ci
 
 clean:
 	rm -rf build/*

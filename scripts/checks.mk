@@ -11,6 +11,9 @@ CHECK_SPEF_FAST ?=
 CHECK_SDC       ?= $(PNR_ROOT)/constraints/func.sdc
 CHECK_DIR        = $(PNR_ROOT)/build/checks
 CHECK_SECONDS    = 900
+TOUCHED_GROUPS  ?=
+TOUCHED_BAD     ?= touched_paths_early_done
+TOUCHED_TAG     ?=
 
 .PHONY: layout_checks check_cell_models crossing_report crossing_report_slow crossing_report_bad clock_tree_report \
         clock_tree_report_bad touched_paths touched_paths_mode touched_paths_bad
@@ -43,7 +46,7 @@ flow_variable = $(shell $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DE
 CHECK_LEFS = $(call flow_variable,TECH_LEF) $(call flow_variable,SC_LEF) $(call flow_variable,ADDITIONAL_LEFS)
 
 # $(call check_session,SCRIPT,CORNER,LIBRARIES,SPEF,LOG,EDIT)
-check_session = CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(3)" CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) \
+check_session = TOUCHED_GROUPS="$(TOUCHED_GROUPS)" CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(3)" CHECK_DEF=$(CHECK_DEF) CHECK_SDC=$(CHECK_SDC) \
   CHECK_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl CHECK_CORNER=$(2) CHECK_SPEF="$(4)" CHECK_EDIT="$(6)" \
   timeout $(CHECK_SECONDS) openroad -no_init -no_splash -exit $(PNR_ROOT)/scripts/$(1) > $(5) 2>&1
 
@@ -131,7 +134,7 @@ ingress_full_proof_bad:
 touched_paths:
 	@for mode in func shift; do \
 	  $(MAKE) --no-print-directory touched_paths_mode CHECK_SDC=$(PNR_ROOT)/constraints/$$mode.sdc \
-	    CHECK_DIR=$(PNR_ROOT)/build/checks/touched_$$mode || exit 1; \
+	    CHECK_DIR=$(PNR_ROOT)/build/checks/touched$(TOUCHED_TAG)_$$mode || exit 1; \
 	done
 
 touched_paths_mode:
@@ -139,4 +142,4 @@ touched_paths_mode:
 	$(call check_corner,touched_paths.tcl,fast,$(call flow_variable,FAST_LIB_FILES),$(CHECK_SPEF_FAST),TOUCHED PATHS)
 
 touched_paths_bad:
-	$(call check_bad,touched_paths.tcl,touched_paths_early_done,TOUCHED PATHS)
+	$(call check_bad,touched_paths.tcl,$(TOUCHED_BAD),TOUCHED PATHS)

@@ -1,0 +1,111 @@
+# Release 1.2: the ingress recovery ECO on the release 1.1 layout.
+name = "sunward_mru-eco12"
+include = ["signoff/sunward_mru.limits.toml", "signoff/sunward_mru.power.toml", "signoff/sunward_mru_eco12.frozen.toml"]
+design = "build/eco12/src.json"
+
+[frozen]
+start = "build/flow/results/asap7/sunward_mru/eco/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "release 1.2 removes the ingress skid register, the sequencer's full flag and the completion copy that fed it by a functional ECO on the signed-off release 1.1 layout; the cells under except (in the generated include) are those registers, the logic that only they read or that their constant values made redundant, and the clock buffers left without sinks"
+
+# ECO TARGETS
+# The patch removes 1,905 cells of the release 1.1 layout (339 registers, 20
+# leaf clock buffers) and adds 5: four gates with fewer inputs in place of
+# gates that a constant reached, and the inverter of the reset term. Hold
+# repair of the 337 mesh write inputs, whose old cones go, may add up to two
+# buffers to each. No start cell moves or changes size. About 1,400 nets
+# change their pins, and the router also rebuilds neighbours of theirs: 1.9
+# times the changed nets in release 1.1, 2.9 times on the first trial here.
+[[goal]]
+figure = "cells_added"
+max = 700
+
+[[goal]]
+figure = "cells_removed"
+max = 1905
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 4500
+
+# SAVING
+# Release 1.1's figures less 80% of the saving estimated from its sign-off
+# reports (doc/plan.rst, Release 1.2): 1.252 mW and 266.4 um2.
+[[goal]]
+figure = "power_mw"
+max = 197.683
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10285.9
+
+[files]
+synth = "build/eco12/run/synth/sunward_mru.v"
+def = "build/flow/results/asap7/sunward_mru/eco12/6_final.def"
+gds = "build/flow/results/asap7/sunward_mru/eco12/6_final.gds"
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "mux-D scan flops replace the plain flops after the floorplan, and the chains are stitched after global placement"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_div2_n", "rst_div4_n"]
+reason = "reset pins asserted asynchronously and released through a synchronizer in their own domain, which is not scanned"
+
+[[crossing]]
+scheme = "other"
+from = ["u_clock_reset.phase"]
+modes = ["shift"]
+reason = "the divider phase counter stays on clk_core through shift, and its outputs reach the shifting flops only at their functional inputs, which scan_en deselects"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["pa_sb_data", "pb_sb_data"]
+reason = "bits 27 to 0 of a sideband message are reserved and ignored, only the code in bits 31 to 28 is read"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
+reason = "the registers are 32-bit words, so the two low address bits are ignored, and the port ignores the protection attributes"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]",
+         "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[3]"]
+reason = "no writable register field lies above bit 21, so the top ten write data bits and the top byte strobe are never stored"
