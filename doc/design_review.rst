@@ -287,3 +287,74 @@ fail on the release 1.0 RTL with seed 1, in the simulator and in Verilator.
        also run alone as ``+test=stale_done`` (release 1.0 releases the
        entry, so STATUS shows seven of eight, and leaves ERROR.RGN_DONE
        clear); the message model and its bad case ``model_done_at_offer``
+
+After release 1.1, the change that removes the ingress skid register and the
+sequencer's full flag was reviewed against the requirements, the plan, the
+released RTL of the ingress, sequencer, completion and reset logic, the
+ingress proof, release 1.1's ECO script and configuration, and the scan
+stitch scripts. The functional argument held: in functional mode from a
+reset neither register can act. The cases below concern the ECO and its
+checks, and RR-5 is older than the change. Release 1.2 takes all five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - The 339 removed flops are scan flops. The kit's scan flop has only an
+       inverting output, so a chain that loses an odd number of flops
+       inverts everything after the gap, and the equivalence checks do not
+       judge the scan ports.
+     - high
+     - Release 1.2. The patch closes each chain round its removed flops,
+       with the order otherwise kept (117 links), the chain list is
+       regenerated from release 1.1's, and the integration notes say that
+       release 1.1's chain list and patterns do not apply.
+     - the scan flush on all 16 chains of the release 1.2 netlist, with its
+       bad case; the hand-off views' check against the chain list
+   * - RR-2
+     - The frozen clock tree and placement count removed sinks and cells,
+       leaf buffers whose sinks were all skid flops are left driving
+       nothing, and the router rebuilds clock nets beside the changed ones.
+     - high
+     - Release 1.2. The patch removes the 20 leaf buffers left without
+       sinks, the exceptions are generated from the ECO's report, and every
+       clock net that lost no sink is held as special wiring while the
+       router works, so only the 32 clock nets that lost sinks are routed
+       again.
+     - the frozen check with its exceptions; the clock tree report at SS and
+       FF on the release 1.2 layout
+   * - RR-3
+     - The mesh write data, enable and header registers (336 inputs) lose
+       their mux levels and repair buffers, so hold at FF becomes thin.
+     - medium
+     - Release 1.2. Hold is repaired with new cells only, to 35 ps in the
+       ECO and to 25 ps after routing in the flow's timing, with no start
+       cell moved.
+     - ``make touched_paths`` with the release 1.2 groups, which fails below
+       8.1 ps at FF; the sign-off slack
+   * - RR-4
+     - The ingress proof starts from one reset and never sees a mid-run
+       reset or the state after scan shift.
+     - medium
+     - Release 1.2. The side-by-side proof starts from a reset out of an
+       arbitrary state and allows core resets in any cycle. The plan states
+       that a core reset must follow scan shift before traffic.
+     - ``make recovery_proof`` and its bad case
+   * - RR-5
+     - ``mesh_wr_ready`` is loaded at edge E, at which the core reset takes
+       effect, from the cycle before, so it can be high from E to E+1, and a
+       beat accepted at E+1 is dropped with the input register's reset.
+     - medium
+     - Release 1.2. The ready register takes ``!rst_core_next``, so it is
+       low from E.
+     - the bench's core reset window for the write port from E+1, and eight
+       trials at the end of ``+test=reset_message`` that drop the reset pin
+       in every div4 phase with each beat due at E+1; release 1.1 fails
+       ``resets`` and ``reset_message`` (``mesh write ready during a core
+       reset``)

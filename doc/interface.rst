@@ -307,10 +307,10 @@ window wraps into it, so software must keep mirrored writes inside the window.
 follows it. The first beat of a line is accepted only while the tracker holds
 at most ``TRACKER_DEPTH`` - 4 lines, no log sweep runs and no path waits to go
 live. The four entries left cover the lines already accepted but not yet
-allocated. The second beat of a line is accepted whenever the ingress buffer
-has room. A line that has been accepted therefore never waits for a tracker
-entry or for a path that comes up, and its latency from first beat to flit
-does not grow with the load.
+allocated. The second beat of a line is always accepted, in the cycle after
+the first at the earliest, unless a core reset comes. A line that has been
+accepted therefore never waits for a tracker entry or for a path that comes
+up, and its latency from first beat to flit does not grow with the load.
 
 
 Completion

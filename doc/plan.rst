@@ -139,7 +139,7 @@ since the count is an estimate, and neither pad nor cut the design to meet it.
    * - ``mru_ingress``
      - ``u_ingress``
      - core
-     - mesh write port, skid buffer, beat pairing
+     - mesh write port, beat pairing (and a skid buffer up to release 1.1)
    * - ``mru_sequencer``
      - ``u_sequencer``
      - core
@@ -455,15 +455,18 @@ ACK_p in the same cycle, so FREED_p does not move. The mark walker then reads
 the tracker at MARK_p, requests a mark of that entry's region and advances.
 While p is down it keeps following HEAD and marks new lines as they arrive. The walker is caught up when MARK_p = HEAD.
 
-Allocation stalls, and ``mesh_wr_ready`` falls once the ingress buffer is full,
+Flow control is the admission stall alone. Beat 0 of a new line is refused
 while any of these holds:
 
-- HEAD - RETIRE would exceed ``TRACKER_DEPTH``, counting the lines already
-  between the ingress and allocation,
-- a log sweep runs.
+- HEAD - RETIRE exceeds ``TRACKER_DEPTH`` - 4, which leaves room for the
+  lines already between the ingress and allocation,
+- a log sweep runs,
+- either path waits in UP_WAIT.
 
-Beat 0 of a new line is also refused while either path waits in UP_WAIT, but a
-line already admitted is allocated.
+Beat 1 always follows its beat 0, and a line that has been admitted is
+allocated in the cycle the sequencer sees it. From release 1.2 the ingress
+has no skid register and the sequencer no full flag. Releases 1.0 and 1.1
+carry both, and neither can act (see Surviving mutants).
 
 Dirty log and filter
 --------------------
@@ -1644,3 +1647,236 @@ completion number registers had the block's thinnest hold in release 1.0.
 The port buffers keep that path's cells as they were, and
 ``make touched_paths`` gives the setup and hold slack at the changed
 registers and at the completion registers in both releases.
+
+
+Release 1.2 recovery ECO
+========================
+
+Release 1.2 changes two things in the ingress by one functional ECO on
+release 1.1's routed database. ``mesh_wr_ready`` closes in the cycle before a
+core reset is in force (RR-5 of the design review), and the ingress skid
+register, the sequencer's full flag and the completion's copy of the fetch
+flag that only fed that flag are removed. The copy in ``build/eco12/src``
+takes release 1.1's patches and then ``eco/rtl_1_2_reset_entry.patch``,
+``eco/rtl_1_2_recovery.patch``, ``eco/bench_1_2.patch`` and
+``eco/proofs_1_2.patch``. Its synthesized netlist is the one that release
+1.2's equivalence check compares with the layout.
+
+RTL changes
+-----------
+
+The ready register takes ``!rst_core_next``, so from edge E, at which the core
+reset takes effect, it is low, and the last beat is taken at E. The reset
+entry change alone is the reference of the side-by-side proof below.
+
+With the skid register gone, ``mesh_wr_ready`` is registered from the
+admission terms and the reset term alone, the input register loads the mesh
+bus in every cycle, and its valid flag takes each accepted beat. The
+sequencer allocates every line in the cycle it is offered, since nothing
+downstream of the admission stall can refuse it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - module
+     - flops
+   * - ``skid_data_q``, ``skid_be_q``, ``skid_hdr_q``
+     - ``mru_ingress``
+     - 336
+   * - ``skid_valid_q``
+     - ``mru_ingress``
+     - 1
+   * - ``full_q``
+     - ``mru_sequencer``
+     - 1
+   * - ``retire_q``
+     - ``mru_completion``
+     - 1
+
+Proofs
+------
+
+``make ingress_full_proof_1_2`` runs the occupancy proof of the release 1.2
+copy. It shows by k-induction that every line offered is allocated in that
+cycle, that HEAD - RETIRE never exceeds ``TRACKER_DEPTH``, that no accepted
+beat is lost and that ``mesh_wr_ready`` is low in every reset cycle. Its bad
+case, an ingress that admits beat 0 with room for one line, must give an
+overflow trace from reset (``make ingress_full_proof_1_2_bad``).
+
+``make recovery_proof`` compares the release 1.2 ingress and sequencer with
+those of the reset entry copy, side by side and by k-induction, from a core
+reset out of an arbitrary state. Every output agrees in every cycle, and the
+data fields while their valid is high. The mesh inputs, ``sweep_busy``, the
+path-up requests and ``window_base`` are free. Retirement follows the
+completion unit (in order, at most one a cycle, never past HEAD, cleared by
+the reset). Core resets may start in any cycle and last any length, with
+``rst_core`` one cycle after ``rst_core_next``. The proof covers functional
+mode only, since a core reset must follow scan shift before traffic (see
+Resets). Its bad case, a removal that also drops the path B term of the
+admission stall, must show an output apart within a bounded search from
+reset (``make recovery_proof_bad``).
+
+Saving estimate
+---------------
+
+The saving was estimated before the ECO ran, from release 1.1's sign-off
+reports of the clean run at ``a792edb`` (``eco/saving_estimate.py``: the
+instance power table of the workload run at TT and the Liberty areas). The
+cells to go are those of the patch below. A kept leaf clock buffer counts
+with the share of its power that the removed flops' clock pins take of its
+sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+     - power (mW)
+     - area (um2)
+   * - registers
+     - 339
+     - 0.619
+     - 123.6
+   * - logic and repair buffers
+     - 1,546
+     - 0.336
+     - 139.3
+   * - leaf clock buffers
+     - 20
+     - 0.142
+     - 3.5
+   * - share of kept clock buffers
+     -
+     - 0.155
+     -
+   * - total
+     - 1,905
+     - 1.252
+     - 266.4
+
+The release 1.2 configuration therefore bounds ``power_mw`` at 198.685 -
+0.8 x 1.252 = 197.683 mW and ``cell_area_um2`` at 10,499 - 0.8 x 266.4 =
+10,285.9 um2, release 1.1's figures less 80% of the estimate. The hold buffers
+that the ECO adds count against both.
+
+Gate changes
+------------
+
+``eco/recovery_patch.py`` reads release 1.1's layout netlist and the
+Liberty functions of its cells. The removed registers go with their scan
+links (below). The full flag and the skid valid flag are low from every
+reset on, so their outputs become constants, which are propagated cell by
+cell. A cell whose output becomes constant goes. A cell whose output then
+follows one of its inputs is bypassed, and its loads move to that input. A
+cell left with a smaller function is replaced by the smallest library cell
+of the same threshold flavour with that function. Cells that then drive no
+kept cell or port go, clock buffers included. The ready register's reset
+term takes the input of its AND3 gate that the full flag held at one, driven
+by a new inverter of ``rst_core_next``. The script stops if a kept pin is
+left on a constant or undriven net, or a kept register without loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells
+   * - registers removed
+     - 339
+   * - cells at a constant removed
+     - 65
+   * - cells bypassed
+     - 673
+   * - cells replaced (OR3, AND4, OA331 and AO32 by OR2, AND3, OA221 and
+       AND2)
+     - 4
+   * - cells left without loads removed, 20 leaf clock buffers among them
+     - 824
+   * - new cells (four replacements and the inverter)
+     - 5
+
+Scan chains
+-----------
+
+Each removed flop's successor, reached from its output through buffers and
+inverter pairs, takes the scan input net of the first removed flop of the
+run, so the chain closes round the gap with its order kept. 117 links close
+so. The kit's scan flop has only an inverting output, so a chain that loses
+an odd number of flops changes its polarity after the gap, and chains 3 and
+4 of release 1.1 become inverting chains. The chain list of release 1.2 is
+release 1.1's with the removed flops taken out (``eco/scan_chains_after.py``),
+and the scan flush shifts all 16 chains of the ECO's netlist against it.
+Release 1.1's chain list and patterns do not apply to release 1.2.
+
+The ECO script
+--------------
+
+``eco/recovery_eco.tcl`` works on a copy of release 1.1's final database.
+
+1. Fillers are removed and incremental global routing starts.
+2. The patch's steps run in the order the patch found them: scan links,
+   the reset term, bypasses and replacements. Then the removed cells go, and
+   the script stops if any net is left with loads and no driver.
+3. A replacement starts where its old cell stood and the inverter at the
+   gate it drives. The detailed placer finds each new cell a free site with
+   every start cell locked.
+4. Slew, setup and hold are repaired on estimated wires with every start
+   cell and every net that the patch left alone held. The hold margin is 35
+   ps, because the mesh write inputs lose their skid mux and reach the input
+   registers through the port buffer alone, late in the core tree (RR-3).
+5. Nets whose pins changed lose their wires and are routed again. Every
+   other clock net is made special for the detailed router, with its shapes
+   copied as special wires and its own wire set aside, and takes its wire
+   back afterwards (RR-2). Clock nets that lost a sink are routed again.
+6. The routed layout is extracted. Hold is repaired again on the rerouted
+   nets while any endpoint misses it or the mesh write input registers hold
+   less than 25 ps in the flow's own timing, which read these paths 15 ps
+   better than sign-off on the first trial.
+7. Fillers go back, and the finish writes the GDS. The flow's own repair
+   stage does not run, because it could size start cells.
+
+Targets
+-------
+
+The release 1.2 configuration has the locked limits, a ``[frozen]`` table
+whose start is release 1.1's final DEF, and the bounds below. It keeps the
+ports, pins, pin order, outline, clock tree and placement. The 1,905 removed
+cells are listed under its exceptions, generated from the ECO's report by
+``eco/frozen_except.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - reason
+   * - ``cells_added``
+     - 700
+     - the 5 new cells of the patch and up to two hold buffers for each of
+       the 337 mesh write inputs
+   * - ``cells_removed``
+     - 1,905
+     - the cells that the patch removes
+   * - ``cells_resized``
+     - 0
+     - no start cell is sized
+   * - ``cells_moved``
+     - 0
+     - start cells are locked through legalization and repair
+   * - ``nets_rerouted``
+     - 4,500
+     - about 1,400 nets whose pins change, and the neighbours that the
+       router rebuilds, 1.9 times the changed nets in release 1.1 and 2.9
+       times on the first trial of release 1.2
+   * - ``power_mw``
+     - 197.683
+     - release 1.1's power less 80% of the estimated saving
+   * - ``cell_area_um2``
+     - 10,285.9
+     - release 1.1's cell area less 80% of the estimated saving
+
+``make touched_paths`` with the groups of ``eco/touched_1_2.tcl`` gives the
+setup and hold slack at every register whose fan-in the patch changes, in
+both modes at SS and FF, on release 1.1's layout and on release 1.2's. At FF
+the mesh write input registers must hold at least 8.1 ps, the block's worst
+hold in release 1.1.
