@@ -1801,9 +1801,10 @@ Scan chains
 Each removed flop's successor, reached from its output through buffers and
 inverter pairs, takes the scan input net of the first removed flop of the
 run, so the chain closes round the gap with its order kept. 117 links close
-so. The kit's scan flop has only an inverting output, so a chain that loses
-an odd number of flops changes its polarity after the gap, and chains 3 and
-4 of release 1.1 become inverting chains. The chain list of release 1.2 is
+so. Ten of the 16 chains lose flops, from 7 (chain 2) to 60 (chain 3), and
+the longest chain stays at 994 flops. The kit's scan flop has only an
+inverting output, so a chain that loses an odd number of flops changes its
+polarity, and chains 2, 10 and 12 turn from inverting to upright. The chain list of release 1.2 is
 release 1.1's with the removed flops taken out (``eco/scan_chains_after.py``),
 and the scan flush shifts all 16 chains of the ECO's netlist against it.
 Release 1.1's chain list and patterns do not apply to release 1.2.
