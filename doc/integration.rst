@@ -27,6 +27,8 @@ Release 1.1, the functional ECO described below, is signed off too, by its
 own configuration in the clean ``make signoff`` of ``runs/release-1.1.rst``,
 which rebuilt release 1.0 as well. The other figures in these notes are
 release 1.0's, and release 1.1's differ from them only as that section says.
+Release 1.2 is built and judged by the same make target, but its clean run
+is still to come.
 
 
 Release 1.1
@@ -72,6 +74,39 @@ chains, the clocks' sources and the tree's cells, the resets, the port
 budgets, the supply grid and its feed points, or the SRAM views. The figures above come from
 ``eco/views_compare.py`` on the two releases' views in the clean run of
 ``runs/release-1.1.rst``, whose report is also excerpted there.
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's routed layout with a functional ECO of the
+ingress, not yet signed off by a clean ``make signoff``: its trial sign-off is
+in ``runs/release-1.2.rst``. For the chip team it changes this.
+
+- Function. ``mesh_wr_ready`` is low from edge E, at which a core reset takes
+  effect, so the last beat is taken at E. Releases 1.0 and 1.1 could accept a
+  beat at E+1 and drop it (RR-5, and the ports and registers document,
+  section Resets). Outside a core reset the port behaves as before, since the
+  skid register and the full flag that the release removes could never act.
+- Scan. 339 scan flops are gone. Chains 2 to 7 and 9 to 12 are shorter, from
+  986 flops (chain 2) down to 933 (chain 3), and chains 2, 10 and 12 now pass
+  their data upright, since each lost an odd number of flops. The longest
+  chain keeps 994 flops, so a shift still takes the same number of cycles.
+  Release 1.1's chain list and patterns do not apply to release 1.2, and
+  ``sunward_mru.scan_chains.txt`` of release 1.2 must be used.
+- Mesh write arcs. The data, enable and header inputs now go through their
+  port buffer and hold buffers straight to the input registers. Their setup
+  requirement to ``clk_core`` fell by up to 102 ps at SS and 49 ps at FF, and
+  rose by at most 15 ps, and their hold requirement moved by -48 to +18 ps
+  at SS and -23 to +10 ps at FF (worst table entries). ``mesh_wr_ready``
+  comes out 8 to 11 ps earlier at SS. The input capacitance of these pins fell
+  by about 0.1 fF. Elsewhere the arcs moved by about a picosecond, because
+  32 clock nets that lost sinks were routed again.
+- Power and area. See ``runs/release-1.2.rst`` for the trial's figures.
+
+It does not change the outline, the pins and their order, the LEF, the clock
+sources, the resets, the port budgets, the supply grid or the SRAM views. The
+figures above come from ``eco/views_compare.py`` on the views of release 1.1
+and of the release 1.2 trial layout.
 
 Pins
 ====

@@ -22,8 +22,12 @@ route-04    GDS, 7 checks   +82.2       0          +8.6       --        0      3
 route-05    GDS, sign-off   +34.8       0          +7.5       --        0      30,373
 release-1.0 GDS, sign-off   +30.7       0          +3.6       --        0      30,394
 release-1.1 ECO, sign-off   +30.9       0          +8.1       --        0      30,423
+1.2 trial   ECO, 2 checks   +31.1       0          +7.8       --        --     not run
 =========== ==============  ==========  =========  =========  ========  =====  ===========
 
 release-1.1 is release-1.0's routed layout after the functional ECO of the resync walker
 (``eco/``), judged by its own configuration, ``signoff/sunward_mru_eco.toml``; its hold
 figure is shift at FF, at the same completion number register as release-1.0's.
+
+1.2 trial is release 1.1's layout after the recovery ECO; its record is
+``release-1.2-trial.rst``, and its whole sign-off run is still to come.

@@ -54,6 +54,18 @@ The RTL of release 1.0 was last changed in commit `aefdb52`, which is the new fr
 
 The block is flat, so its top-level timing is its flat timing.
 
+Release 1.2 is in work (`runs/release-1.2-trial.rst`). It is an ECO on release 1.1's
+layout that closes `mesh_wr_ready` from the first cycle in which a core reset is in force
+(`doc/design_review.rst`, RR-5) and removes the ingress skid register, the sequencer's
+full flag and the completion's copy that fed it, 339 scan flops in all, which could never
+act. Its RTL, bench and proof changes are patches in `eco/`, its gate changes come from
+release 1.1's layout netlist (`eco/recovery_patch.py`), and `make layout_1_2` and
+`make signoff_1_2` build and judge it with `signoff/sunward_mru_eco12.toml`. Its trial
+layout passed the sign-off's slack and electrical checks (setup +31.1 ps, hold +7.8 ps),
+but its clean `make signoff` has not run yet, so it is not signed off. CI now runs release
+1.2's lock, design and bench checks on its patched copy and its proofs, beside the layout
+part.
+
 ## Targets and results
 
 Every figure is from the clean `make signoff` at commit `a792edb`: the sign-off runs `full`
@@ -135,6 +147,8 @@ layouts, the touched paths and the views check. `make model` runs outside both.
 | `make views` | the hand-off views in `build/views` from the routed layout: GDS, LEF, Liberty and SDC of both modes at each corner, netlist, SPEF, pin order, scan chains, crossing report and divider-phase result (`doc/integration.rst`) |
 | `make views_check VIEWS_RUN=full` | the views against each other and against the setup and hold figures of the sign-off run `build/signoff/full`; `make views_check_bad` runs its failing case |
 | `make signoff` | both releases: each layout, its whole sign-off run with `--record`, the four-state simulations, the layout checks and touched paths on the sign-off's parasitics and the views check; it fails if any of them fails |
+| `make layout_1_2`, `make signoff_1_2` | release 1.2 from release 1.1's layout: patched copy, its synthesis, the recovery ECO and finish, frozen exceptions, views and their comparison with release 1.1's; then its sign-off run and own checks |
+| `make recovery_proof recovery_proof_bad`, `make ingress_full_proof_1_2 ingress_full_proof_1_2_bad` | release 1.2's side-by-side proof against the reset entry copy and its occupancy proof, each with its failing case |
 | `make layout_1_1` | release 1.1 from release 1.0's layout: patched copy, its synthesis, the ECO, repair and finish, frozen exceptions, views and their comparison with release 1.0's |
 | `make eco_source`, `make eco_source_bench` | the patched copy in `build/eco/src`, or a copy with only the bench patch on release 1.0's RTL in `build/eco/bench_only` |
 | `make eco_function` | release 1.1's lock, design, bench, coverage and mutant checks on the patched copy |
