@@ -25,7 +25,7 @@ Proofs
 
 On the release 1.2 copy, ``make ingress_full_proof_1_2`` passes by k-induction and its bad
 case fails with an overflow trace from reset (step 408). ``make recovery_proof`` passes by
-k-induction in about 2 minutes, and ``recovery_proof_bad`` fails at step 3 on
+k-induction within 2 minutes, and ``recovery_proof_bad`` fails at step 3 on
 ``mesh_wr_ready``. All four ran again in CI's function part on a clean clone.
 
 Trials

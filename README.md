@@ -124,7 +124,8 @@ clean clone with an empty HOME in 24 minutes (1,438 s) at commit `0e607a6`, alon
 machine (release 1.0's CI took 15 minutes; an earlier run at `100cbab`, beside other jobs,
 took 32). It runs the
 sign-off command's lock, design, bench, coverage and mutant checks on release 1.0, and
-release 1.1's lock, design and bench checks on the patched copy, synthesis, the
+release 1.2's lock, design and bench checks on its patched copy with release 1.2's two
+proofs and their failing cases, beside synthesis, the
 floorplan and placement, the floorplan and scan check with its bad case, an early sign-off
 run on the placed DEF, the four-state divider and reset simulations with their bad cases,
 the proof that the ingress is never refused a line with its bad case, an equivalence proof
@@ -136,7 +137,7 @@ again after global route; `make signoff` judges both corners on the routed layou
 CI leaves to `make signoff`: the routing and finish of release 1.0, the ECO and its
 layout, both whole sign-off runs (among them frozen figures and ECO targets, equivalence
 of each layout with its netlist and RTL, gate-level runs, timing on extracted parasitics,
-power, drop and DRC), release 1.1's coverage and mutants, the own checks on both routed
+power, drop and DRC), release 1.1's and 1.2's coverage and mutants, release 1.1's lock, design and bench checks, the own checks on the routed
 layouts, the touched paths and the views check. `make model` runs outside both.
 
 | command | what it does |
