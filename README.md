@@ -120,9 +120,9 @@ typical-only SRAM views.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout; it passed on a
-clean clone with an empty HOME in 24 minutes (1,438 s) at commit `0e607a6`, alone on the
-machine (release 1.0's CI took 15 minutes; an earlier run at `100cbab`, beside other jobs,
-took 32). It runs the
+clean clone with an empty HOME and no other environment than PATH in 22 minutes (1,310 s)
+at commit `21d8e57`, alone on the machine, against the 20 minutes aimed at (release 1.1's
+CI took 1,438 s at `0e607a6`, and release 1.0's 15 minutes). It runs the
 sign-off command's lock, design, bench, coverage and mutant checks on release 1.0, and
 release 1.2's lock, design and bench checks on its patched copy with release 1.2's two
 proofs and their failing cases, beside synthesis, the
