@@ -44,28 +44,41 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # CONTINUOUS INTEGRATION
-# The function checks and proofs run beside the layout part, each part's
-# steps one after another. The layout checks run on the clock-tree stage
-# here, with parasitics estimated from placement. The crossings are judged at SS alone: hold at FF
-# is repaired again after global route, and on release-1.0 a div4 to core
+# Three parts run side by side: the function checks, the newest release's
+# checks and proofs, and the layout part. In the layout part the
+# constraint check on the placed design runs beside the clock tree, and
+# the layout checks, each a session of its own, run side by side. The
+# layout checks run on the clock-tree stage, with parasitics estimated
+# from placement. The crossings are judged at SS alone: hold at FF is
+# repaired again after global route, and on release-1.0 a div4 to core
 # crossing read -1.7 ps at FF on the tree's estimate and +54.4 ps routed.
 # make signoff judges both corners on the routed layout.
-.PHONY: ci_function ci_layout
+.PHONY: ci_function ci_release ci_layout ci_layout_early ci_layout_tree
 
 ci:
-	$(MAKE) --no-print-directory -j 2 ci_function ci_layout
+	$(MAKE) --no-print-directory -j 3 ci_function ci_release ci_layout
 
 ci_function:
 	$(MAKE) --no-print-directory -j1 function
+
+ci_release:
 	$(MAKE) --no-print-directory -j1 eco12_ci
 	$(MAKE) --no-print-directory -j1 ingress_full_proof ingress_full_proof_bad ingress_full_proof_1_2 \
 	  ingress_full_proof_1_2_bad recovery_proof recovery_proof_bad
 
 ci_layout:
-	$(MAKE) --no-print-directory -j1 place check_floorplan check_floorplan_bad early four_state
+	$(MAKE) --no-print-directory -j1 place check_floorplan check_floorplan_bad
+	$(MAKE) --no-print-directory -j 2 ci_layout_early ci_layout_tree
+
+ci_layout_early:
+	$(MAKE) --no-print-directory -j1 early
+
+ci_layout_tree:
+	$(MAKE) --no-print-directory -j1 four_state
 	$(MAKE) --no-print-directory -j1 equivalence NETLIST=$(PNR_RESULTS)/3_place.v SCAN=1
 	$(MAKE) --no-print-directory -j1 cts_views
-	$(MAKE) --no-print-directory -j1 scan_flush scan_flush_bad reset_state_netlist crossing_report_slow \
+	$(MAKE) --no-print-directory -j1 check_cell_models CHECK_STAGE=4_cts
+	$(MAKE) --no-print-directory -j 5 scan_flush scan_flush_bad reset_state_netlist crossing_report_slow \
 	  crossing_report_bad clock_tree_report clock_tree_report_bad CHECK_STAGE=4_cts
 
 # FULL SIGN-OFF
