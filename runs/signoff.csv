@@ -39,3 +39,23 @@ sunward_mru-eco,setup_slack_ns,0.030924
 sunward_mru-eco,synth_cells,54529
 sunward_mru-eco,timed_endpoints,64060
 sunward_mru-eco,wire_length_um,1.00869e+06
+sunward_mru-eco12,bench_ack_to_retire_cycles,7
+sunward_mru-eco12,bench_ingress_to_flit_cycles,8
+sunward_mru-eco12,bench_line_rate_pct,77.75
+sunward_mru-eco12,bench_path_down_to_last_flit_cycles,7
+sunward_mru-eco12,bench_peak_rate_pct,100
+sunward_mru-eco12,bench_tracker_depth,201
+sunward_mru-eco12,cell_area_um2,10268.5
+sunward_mru-eco12,core_area_um2,60063
+sunward_mru-eco12,die_area_um2,61141.7
+sunward_mru-eco12,excepted_endpoints,998
+sunward_mru-eco12,exceptions,8
+sunward_mru-eco12,hold_slack_ns,0.00783
+sunward_mru-eco12,max_delays_ns,0.9398
+sunward_mru-eco12,period_ns,0.9398
+sunward_mru-eco12,power_mw,197.533
+sunward_mru-eco12,rate_at_round_trip,99.0249
+sunward_mru-eco12,setup_slack_ns,0.031059
+sunward_mru-eco12,synth_cells,53152
+sunward_mru-eco12,timed_endpoints,62704
+sunward_mru-eco12,wire_length_um,1.00207e+06
