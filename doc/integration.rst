@@ -27,8 +27,10 @@ Release 1.1, the functional ECO described below, is signed off too, by its
 own configuration in the clean ``make signoff`` of ``runs/release-1.1.rst``,
 which rebuilt release 1.0 as well. The other figures in these notes are
 release 1.0's, and release 1.1's differ from them only as that section says.
-Release 1.2 is built and judged by the same make target, but its clean run
-is still to come.
+Release 1.2, the recovery ECO on release 1.1 described below, is signed off
+by its own configuration in the clean ``make signoff`` of
+``runs/release-1.2.rst``, which judged releases 1.0 and 1.1 again with the
+same figures.
 
 
 Release 1.1
@@ -79,8 +81,8 @@ Release 1.2
 ===========
 
 Release 1.2 is release 1.1's routed layout with a functional ECO of the
-ingress, not yet signed off by a clean ``make signoff``: its trial sign-off is
-in ``runs/release-1.2.rst``. For the chip team it changes this.
+ingress, signed off by the clean run of ``runs/release-1.2.rst``. For the chip
+team it changes this.
 
 - Function. ``mesh_wr_ready`` is low from edge E, at which a core reset takes
   effect, so the last beat is taken at E. Releases 1.0 and 1.1 could accept a
@@ -101,12 +103,19 @@ in ``runs/release-1.2.rst``. For the chip team it changes this.
   comes out 8 to 11 ps earlier at SS. The input capacitance of these pins fell
   by about 0.1 fF. Elsewhere the arcs moved by about a picosecond, because
   32 clock nets that lost sinks were routed again.
-- Power and area. See ``runs/release-1.2.rst`` for the trial's figures.
+- Power and area. The sign-off's power at TT on the workload fell from
+  198.68 to 197.53 mW, and the cell area from 10,499 to 10,269 um2; the static
+  drop is 1.19% on each rail, from 1.22% and 1.23%.
+- Clocks. 339 ``clk_core`` sinks and 20 of its leaf buffers are gone; the
+  rest of the tree is release 1.1's. ``clk_core``'s skew stays 57.9 ps at SS
+  and is 51.1 ps at FF (51.8 ps in release 1.1), with the SRAM clock pins.
 
 It does not change the outline, the pins and their order, the LEF, the clock
 sources, the resets, the port budgets, the supply grid or the SRAM views. The
-figures above come from ``eco/views_compare.py`` on the views of release 1.1
-and of the release 1.2 trial layout.
+figures above come from ``eco/views_compare.py`` on the views of releases 1.1
+and 1.2 in the clean run of ``runs/release-1.2.rst`` (its report equals, line
+for line, that of the trial layout of ``runs/release-1.2-trial.rst``), and
+from that run's sign-off and clock tree reports.
 
 Pins
 ====

@@ -23,6 +23,7 @@ route-05    GDS, sign-off   +34.8       0          +7.5       --        0      3
 release-1.0 GDS, sign-off   +30.7       0          +3.6       --        0      30,394
 release-1.1 ECO, sign-off   +30.9       0          +8.1       --        0      30,423
 1.2 trial   ECO, 2 checks   +31.1       0          +7.8       --        --     not run
+release-1.2 ECO, sign-off   +31.1       0          +7.8       --        0      30,192
 =========== ==============  ==========  =========  =========  ========  =====  ===========
 
 release-1.1 is release-1.0's routed layout after the functional ECO of the resync walker
@@ -30,4 +31,7 @@ release-1.1 is release-1.0's routed layout after the functional ECO of the resyn
 figure is shift at FF, at the same completion number register as release-1.0's.
 
 1.2 trial is release 1.1's layout after the recovery ECO; its record is
-``release-1.2-trial.rst``, and its whole sign-off run is still to come.
+``release-1.2-trial.rst``. release-1.2 is the same ECO rebuilt by the clean run of
+``release-1.2.rst``, judged by ``signoff/sunward_mru_eco12.toml``; its ECO report equals
+the second trial layout's, and its hold figure is shift at FF, at the completion number
+register again.

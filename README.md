@@ -9,41 +9,50 @@ missed in a dirty log that a resync walker later streams to the copy engine. The
 flat level, `sunward_mru`, in ASAP7, with 20 SRAM macros and three ratioed clocks
 (`clk_core` at 1.064 GHz, `clk_div2` and `clk_div4` divided on the block).
 
-![Routed layout, release-1.1](runs/release-1.1.png)
+![Routed layout, release-1.2](runs/release-1.2.png)
 
 ## Status
 
-Release 1.1 is signed off. It is release 1.0's routed layout with a functional ECO of the
-resync walker, which fixes two faults in its handling of `mesh_rgn_done` found after
-release 1.0 (`doc/design_review.rst`, RS-1 and RS-2). A second done on the port in the
-cycle before its entry's release now restarts the wait, where release 1.0 lost it with no
-error, and a done for a region that waits at the offer is now refused with RGN_DONE, where
-release 1.0 released the entry and cleared the region. A clean `make signoff` at commit
-`a792edb` (build folder empty) rebuilt release 1.0 from RTL to GDS, judged it with its own
-configuration, applied the ECO and judged the result with release 1.1's configuration:
-SIGNOFF PASS for both, with 28 checks passed for release 1.0 and 29 for release 1.1 (its
-frozen check is the one more), and none pending. Release 1.1's configuration then passed
-`--release`. The project's own checks passed on both layouts, each with its failing case. The run is
-recorded in `runs/release-1.1.rst`, its figures in `runs/signoff.csv`, and
+Release 1.2 is signed off. It is release 1.1's routed layout with a functional ECO of the
+ingress (`doc/design_review.rst`, RR-1 to RR-5). `mesh_wr_ready` now closes from the first
+core cycle in which a core reset is in force, where releases 1.0 and 1.1 could take a beat
+in that cycle and drop it (RR-5), and the ingress skid register, the sequencer's full flag
+and the completion's copy that fed it, 339 scan flops that could never act since the
+admission stall became the only flow control, are removed with their logic. A clean
+`make signoff` at commit `f97baf9`, in a fresh clone whose build folder was seeded with
+release 1.1's clean build (its unchanged layout stages were kept, everything else ran
+anew), gave SIGNOFF PASS for all three configurations with `--record`: 28 checks passed for
+release 1.0, 29 for release 1.1 and 29 for release 1.2, none pending. With its figures
+committed (commit `da1e4c9`, the release), release 1.2's configuration passed `--release`.
+The project's own checks passed on all three layouts, each with its failing case. The run
+is recorded in `runs/release-1.2.rst`, its figures in `runs/signoff.csv`, and
 `signoff/pending` is empty.
 
-What release 1.1 changes against 1.0:
+What release 1.2 changes against 1.1:
 
-- function: the outcome of a done around a release and at the offer, as the interface's
-  section Dones states for both releases,
-- the walker's logic in the layout: 660 cells added and 386 removed, no start cell
-  moved or resized, 2,463 nets routed again, the tree, placement and pins kept (the frozen
-  figures, bounded by release 1.1's own targets),
-- timing arcs at the completion port: `mesh_rgn_done_number` now feeds the release decision
-  in the cycle it arrives, so its setup requirement rose by up to 275 ps at SS, inside its
-  375 ps budget; other arcs moved by a few picoseconds (`doc/integration.rst`, section
-  Release 1.1),
-- nothing else: outline, pins, LEF, scan chains, clock sources and tree cells, resets,
-  budgets, supply grid and SRAM views are those of release 1.0.
+- function: `mesh_wr_ready` is low from the edge at which a core reset takes effect (the
+  interface's section Resets); outside a core reset every port behaves as in release 1.1,
+  which the side-by-side proof shows for the ingress and sequencer,
+- scan: 339 scan flops fewer; ten chains are shorter and chains 2, 10 and 12 now pass
+  their data upright, so release 1.1's chain list and patterns do not apply
+  (`doc/integration.rst`, Release 1.2),
+- the layout: 1,905 cells removed (among them 20 leaf clock buffers left without sinks)
+  and 465 added (457 of them hold buffers on the mesh write inputs), no start cell moved
+  or resized, 3,384 nets routed again, 366 clock nets that lost no sinks kept as routed,
+  the tree, placement and pins otherwise kept (the frozen figures, bounded by release
+  1.2's own targets),
+- timing arcs at the mesh write inputs: their setup requirement fell by up to 102 ps at
+  SS, and `mesh_wr_ready` comes out 8 to 11 ps earlier,
+- power 197.53 mW against 198.68 mW and cell area 10,269 um2 against 10,499 um2 (92% and
+  87% of the saving estimated before the ECO),
+- nothing else: outline, pins, LEF, clock sources, resets, budgets, supply grid and SRAM
+  views are those of release 1.1.
 
-Release 1.0 (commit `e08b0f2`, `runs/release-1.0.rst`) stays buildable and signed off from
-this checkout: its RTL, bench and scripts are unchanged, and release 1.1's RTL and bench
-changes are patches (`eco/rtl.patch`, `eco/bench.patch`) that make applies to a copy.
+Release 1.1 (commit `a792edb`, `runs/release-1.1.rst`) fixed two faults in the resync
+walker's handling of `mesh_rgn_done` (RS-1 and RS-2) by a functional ECO on release 1.0
+(commit `e08b0f2`, `runs/release-1.0.rst`). Both stay buildable and signed off from this
+checkout: their RTL, bench and scripts are unchanged, and each later release's RTL, bench
+and proof changes are patches in `eco/` that make applies to a copy.
 
 The RTL was frozen at commit `3f06022`. A review of the changed architecture after the
 freeze (`doc/design_review.rst`, cases CR-1 to CR-5) led to four RTL changes, each named in
@@ -54,51 +63,41 @@ The RTL of release 1.0 was last changed in commit `aefdb52`, which is the new fr
 
 The block is flat, so its top-level timing is its flat timing.
 
-Release 1.2 is in work (`runs/release-1.2-trial.rst`). It is an ECO on release 1.1's
-layout that closes `mesh_wr_ready` from the first cycle in which a core reset is in force
-(`doc/design_review.rst`, RR-5) and removes the ingress skid register, the sequencer's
-full flag and the completion's copy that fed it, 339 scan flops in all, which could never
-act. Its RTL, bench and proof changes are patches in `eco/`, its gate changes come from
-release 1.1's layout netlist (`eco/recovery_patch.py`), and `make layout_1_2` and
-`make signoff_1_2` build and judge it with `signoff/sunward_mru_eco12.toml`. Its trial
-layout passed the sign-off's slack and electrical checks (setup +31.1 ps, hold +7.8 ps),
-but its clean `make signoff` has not run yet, so it is not signed off. CI now runs release
-1.2's lock, design and bench checks on its patched copy and its proofs, beside the layout
-part.
-
 ## Targets and results
 
-Every figure is from the clean `make signoff` at commit `a792edb`: the sign-off runs `full`
-of each release, or the project's own checks of those runs on their parasitics.
+Release 1.2's figures are from the clean `make signoff` at commit `f97baf9`, released as
+`da1e4c9` (`runs/release-1.2.rst`), and those of releases 1.0 and 1.1 from the clean run at
+`a792edb` (`runs/release-1.1.rst`), which the 1.2 run reproduced to the last digit: the
+sign-off runs `full` of each release, or the project's own checks of those runs on their
+parasitics.
 
-| target | bar | release 1.1 | release 1.0 |
-|---|---|---|---|
-| setup at SS, both modes | no negative slack, 5% OCV, 3% uncertainty | +30.9 ps worst (func at SS), shift +137.5 ps | +30.7 ps, shift +137.4 ps |
-| hold at SS and FF, both modes | no negative slack, 8 ps uncertainty | +8.1 ps worst (shift at FF), func +11.6 ps at FF and +30.7 ps at SS | +3.6 ps (shift at FF), func +6.7 and +30.7 ps |
-| instances | about 49,000 with 20 macros | 54,529 cells at synthesis of the patched RTL; 72,158 placed (660 added by the ECO, 386 removed) | 54,293 at synthesis (14,340 registers, TRACKER_DEPTH 201), 71,884 placed |
-| ECO frozen figures | release 1.1's own bounds | 660 cells added (700), 386 removed (400), 0 resized (0), 0 moved (0), 2,463 nets rerouted (3,000) | not applicable |
-| outline | 1.4:1, 53% starting utilization | 292.572 x 208.980 um (61,142 um2), 55.77% routed | the same outline, 52.99% at the floorplan, 55.71% routed |
-| keep-out | 9% square, no cells or M1 to M7 routing | 74.20 um square at (97.52, 104.62), kept by the frozen check | the same, 15 floorplan checks pass |
-| insertion from the `clk_core` pin | 350 ps core, 420 ps divided | core 260.5 ps (late arrival 281.1), div2 239.2, div4 226.1, at SS | core 260.5 ps, div2 237.3, div4 226.2 |
-| skew in each domain | 80 ps | core 57.9 ps with the SRAM clock pins, div2 16.3, div4 2.3, at SS; 51.8, 23.7 and 2.3 at FF | core 57.9, div2 14.4, div4 2.3 at SS; 51.8, 22.8, 2.3 at FF |
-| skew at crossing registers | 80 ps | at most 37.6 ps at SS and 47.5 ps at FF, every crossing | at most 37.6 ps at SS and 47.5 ps at FF |
-| SLVT share | at most 25% of cells | 4.4% | 4.2% |
-| first ingress beat to flits | at most 11 core cycles | 8 cycles, worst of workload, short_rtt and path_up | 8 cycles |
-| path-down message to last flit | at most 12 core cycles | 7 cycles | 7 cycles |
-| line rate at the 480 ns round trip | 99% of one line every two cycles, scaled by depth/256 | 77.75% at depth 201, 99.02% scaled | the same |
-| peak rate, short round trip | 99% | 100% | 100% |
-| static IR drop | 2% per rail | 1.22% on VDD (8.55 mV), 1.23% on VSS (8.58 mV), at 198.7 mW | 1.22% on VDD (8.55 mV), 1.23% on VSS (8.58 mV), at 198.7 mW |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 96.7% and 95%, on the patched RTL | 96.7% and 95% |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches, on the patched RTL | 99.3% of lines, 98.4% of branches |
+| target | bar | release 1.2 | release 1.1 | release 1.0 |
+|---|---|---|---|---|
+| setup at SS, both modes | no negative slack, 5% OCV, 3% uncertainty | +31.1 ps worst (func at SS), shift +137.7 ps | +30.9 ps worst (func at SS), shift +137.5 ps | +30.7 ps, shift +137.4 ps |
+| hold at SS and FF, both modes | no negative slack, 8 ps uncertainty | +7.8 ps worst (shift at FF), func +11.0 ps at FF and +30.7 ps at SS | +8.1 ps worst (shift at FF), func +11.6 ps at FF and +30.7 ps at SS | +3.6 ps (shift at FF), func +6.7 and +30.7 ps |
+| instances | about 49,000 with 20 macros | 53,152 cells at synthesis of the patched RTL; 70,718 placed (465 added by the ECO, 1,905 removed) | 54,529 cells at synthesis of the patched RTL; 72,158 placed (660 added by the ECO, 386 removed) | 54,293 at synthesis (14,340 registers, TRACKER_DEPTH 201), 71,884 placed |
+| ECO frozen figures | each ECO's own bounds | 465 cells added (700), 1,905 removed (1,905), 0 resized (0), 0 moved (0), 3,384 nets rerouted (4,500); power 197.53 mW (197.68), cell area 10,269 um2 (10,286) | 660 cells added (700), 386 removed (400), 0 resized (0), 0 moved (0), 2,463 nets rerouted (3,000) | not applicable |
+| outline | 1.4:1, 53% starting utilization | the same outline, 55.34% routed | 292.572 x 208.980 um (61,142 um2), 55.77% routed | the same outline, 52.99% at the floorplan, 55.71% routed |
+| keep-out | 9% square, no cells or M1 to M7 routing | the same, kept by the frozen check | 74.20 um square at (97.52, 104.62), kept by the frozen check | the same, 15 floorplan checks pass |
+| insertion from the `clk_core` pin | 350 ps core, 420 ps divided | core 262.9 ps (late arrival 283.3), div2 239.2, div4 226.6, at SS | core 260.5 ps (late arrival 281.1), div2 239.2, div4 226.1, at SS | core 260.5 ps, div2 237.3, div4 226.2 |
+| skew in each domain | 80 ps | core 57.9 ps with the SRAM clock pins, div2 16.2, div4 2.3, at SS; 51.1, 23.6 and 2.3 at FF | core 57.9 ps with the SRAM clock pins, div2 16.3, div4 2.3, at SS; 51.8, 23.7 and 2.3 at FF | core 57.9, div2 14.4, div4 2.3 at SS; 51.8, 22.8, 2.3 at FF |
+| skew at crossing registers | 80 ps | at most 38.9 ps at SS and 48.8 ps at FF, every crossing | at most 37.6 ps at SS and 47.5 ps at FF, every crossing | at most 37.6 ps at SS and 47.5 ps at FF |
+| SLVT share | at most 25% of cells | 4.4% | 4.4% | 4.2% |
+| first ingress beat to flits | at most 11 core cycles | 8 cycles | 8 cycles, worst of workload, short_rtt and path_up | 8 cycles |
+| path-down message to last flit | at most 12 core cycles | 7 cycles | 7 cycles | 7 cycles |
+| line rate at the 480 ns round trip | 99% of one line every two cycles, scaled by depth/256 | the same | 77.75% at depth 201, 99.02% scaled | the same |
+| peak rate, short round trip | 99% | 100% | 100% | 100% |
+| static IR drop | 2% per rail | 1.19% on VDD (8.31 mV), 1.19% on VSS (8.36 mV), at 197.5 mW | 1.22% on VDD (8.55 mV), 1.23% on VSS (8.58 mV), at 198.7 mW | 1.22% on VDD (8.55 mV), 1.23% on VSS (8.58 mV), at 198.7 mW |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 100% and 95%, on the patched RTL | 96.7% and 95%, on the patched RTL | 96.7% and 95% |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.7% of branches, on the patched RTL | 99.3% of lines, 98.4% of branches, on the patched RTL | 99.3% of lines, 98.4% of branches |
 
 The power and IR drop count the SRAMs' typical-only Liberty power plus the specification's 7
 and 4 mW per macro, and the slack of paths at the SRAMs rests on their typical-only timing
 model, so those figures are estimates.
 
-Kept open, and not part of release 1.1: the thin hold margins at the completion number
-registers (+8.1 ps in shift and +11.6 ps in func at FF in release 1.1, from +3.6 and
-+6.7 ps in release 1.0), the unused ingress skid register and full flag, and the
-typical-only SRAM views.
+Kept open, and not part of release 1.2: the thin hold margin at the completion number
+register (+7.8 ps in shift and +11.0 ps in func at FF in release 1.2, +8.1 and +11.6 ps in
+release 1.1), and the typical-only SRAM views.
 
 ## Building each release
 
@@ -112,33 +111,43 @@ typical-only SRAM views.
   the layout's repair stage and the finish, writes the frozen exceptions and the copy's
   views, and compares them with release 1.0's. `signoff run signoff/sunward_mru_eco.toml`
   judges it, with the patched copy as its design.
-- `make signoff` does both, with `--record`, and runs the project's own checks on each
+- Release 1.2: after `make layout_1_1`, `make layout_1_2` copies the project to
+  `build/eco12/src`, applies release 1.1's patches and `eco/rtl_1_2_reset_entry.patch`,
+  `eco/rtl_1_2_recovery.patch`, `eco/bench_1_2.patch` and `eco/proofs_1_2.patch`,
+  synthesizes the copy, derives the gate changes from release 1.1's layout netlist
+  (`eco/recovery_patch.py`), runs the ECO script (`eco/recovery_eco.tcl`) on release 1.1's
+  final database in the flow variant `eco12`, then the finish, writes the frozen exceptions
+  and the copy's views, and compares them with release 1.1's.
+  `signoff run signoff/sunward_mru_eco12.toml` judges it, with the patched copy as its
+  design.
+- `make signoff` does all three, with `--record`, and runs the project's own checks on each
   layout: the four-state simulations, scan flush, reset state on the routed netlist, the
   crossing and clock tree reports at SS and FF, the touched paths' slack, and the views
   check, each with its failing case.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout; it passed on a
-clean clone with an empty HOME and no other environment than PATH in 22 minutes (1,310 s)
-at commit `21d8e57`, alone on the machine, against the 20 minutes aimed at (release 1.1's
-CI took 1,438 s at `0e607a6`, and release 1.0's 15 minutes). It runs the
-sign-off command's lock, design, bench, coverage and mutant checks on release 1.0, and
-release 1.2's lock, design and bench checks on its patched copy with release 1.2's two
-proofs and their failing cases, beside synthesis, the
-floorplan and placement, the floorplan and scan check with its bad case, an early sign-off
-run on the placed DEF, the four-state divider and reset simulations with their bad cases,
-the proof that the ingress is never refused a line with its bad case, an equivalence proof
-of the placed netlist against the RTL, the clock tree, and on it the project's layout
-checks (scan flush, netlist reset state, crossings and clock tree) with their bad cases.
-On the tree's estimates CI judges the crossings at SS only, because hold at FF is repaired
-again after global route; `make signoff` judges both corners on the routed layout.
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It passed on a
+clean clone with an empty HOME and no other environment than PATH in 11 minutes (631 s) at
+the release commit `da1e4c9`, alone on the machine, against the 20 minutes aimed at, and in
+13 minutes (781 s) at `f97baf9` beside the clean run's release 1.2 views stage. It runs three parts side by side: the sign-off command's lock,
+design, bench, coverage and mutant checks on release 1.0; release 1.2's lock, design and
+bench checks on its patched copy, with release 1.2's two proofs and the ingress proof of
+release 1.0, each with its failing case; and the layout part: synthesis, the floorplan and
+placement, the floorplan and scan check with its bad case, then an early sign-off run on
+the placed DEF beside the four-state divider and reset simulations with their bad cases,
+an equivalence proof of the placed netlist against the RTL, the clock tree, and on it the
+project's layout checks (scan flush, netlist reset state, crossings and clock tree) with
+their bad cases, each in a session of its own beside the others. On the tree's estimates
+CI judges the crossings at SS only, because hold at FF is repaired again after global
+route; `make signoff` judges both corners on the routed layout.
 
-CI leaves to `make signoff`: the routing and finish of release 1.0, the ECO and its
-layout, both whole sign-off runs (among them frozen figures and ECO targets, equivalence
-of each layout with its netlist and RTL, gate-level runs, timing on extracted parasitics,
-power, drop and DRC), release 1.1's and 1.2's coverage and mutants, release 1.1's lock, design and bench checks, the own checks on the routed
-layouts, the touched paths and the views check. `make model` runs outside both.
+CI leaves to `make signoff`: the routing and finish of release 1.0, both ECOs and their
+layouts, the three whole sign-off runs (among them frozen figures and ECO targets,
+equivalence of each layout with its netlist and RTL, gate-level runs, timing on extracted
+parasitics, power, drop and DRC), release 1.1's and 1.2's coverage and mutants, release
+1.1's lock, design and bench checks, the own checks on the routed layouts, the touched
+paths and the views checks. `make model` runs outside both.
 
 | command | what it does |
 |---|---|
@@ -147,7 +156,7 @@ layouts, the touched paths and the views check. `make model` runs outside both.
 | `make layout` | every stage to GDS, the hand-off views, the layout picture and the supply feed points |
 | `make views` | the hand-off views in `build/views` from the routed layout: GDS, LEF, Liberty and SDC of both modes at each corner, netlist, SPEF, pin order, scan chains, crossing report and divider-phase result (`doc/integration.rst`) |
 | `make views_check VIEWS_RUN=full` | the views against each other and against the setup and hold figures of the sign-off run `build/signoff/full`; `make views_check_bad` runs its failing case |
-| `make signoff` | both releases: each layout, its whole sign-off run with `--record`, the four-state simulations, the layout checks and touched paths on the sign-off's parasitics and the views check; it fails if any of them fails |
+| `make signoff` | all three releases: each layout, its whole sign-off run with `--record`, the four-state simulations, the layout checks and touched paths on the sign-off's parasitics and the views check; it fails if any of them fails |
 | `make layout_1_2`, `make signoff_1_2` | release 1.2 from release 1.1's layout: patched copy, its synthesis, the recovery ECO and finish, frozen exceptions, views and their comparison with release 1.1's; then its sign-off run and own checks |
 | `make recovery_proof recovery_proof_bad`, `make ingress_full_proof_1_2 ingress_full_proof_1_2_bad` | release 1.2's side-by-side proof against the reset entry copy and its occupancy proof, each with its failing case |
 | `make layout_1_1` | release 1.1 from release 1.0's layout: patched copy, its synthesis, the ECO, repair and finish, frozen exceptions, views and their comparison with release 1.0's |
