@@ -25,8 +25,8 @@ anew), gave SIGNOFF PASS for all three configurations with `--record`: 28 checks
 release 1.0, 29 for release 1.1 and 29 for release 1.2, none pending. With its figures
 committed (commit `da1e4c9`, the release), release 1.2's configuration passed `--release`.
 The project's own checks passed on all three layouts, each with its failing case. The run
-is recorded in `runs/release-1.2.rst`, its figures in `runs/signoff.csv`, and
-`signoff/pending` is empty.
+is recorded in `runs/release-1.2.rst` and its figures in `runs/signoff.csv`. No pending row
+is open: there is no `signoff/pending` or `tb/pending` file.
 
 What release 1.2 changes against 1.1:
 
@@ -184,13 +184,13 @@ Results go to `build/`. The project needs:
 | folder | contents |
 |---|---|
 | `rtl/` | the SystemVerilog of every unit, one module per file, and the kit-cell wrappers (release 1.0) |
-| `eco/` | release 1.1: the RTL and bench patches, the gate-change generator, the ECO script, the frozen-exception generator, the views comparison and their make targets |
+| `eco/` | releases 1.1 and 1.2: the RTL, bench and proof patches, the gate-change and cone generators, the ECO scripts, the frozen-exception generator, the saving estimate, the chain list after the ECO, the touched-path report, the views comparison and their make targets |
 | `tb/`, `model/` | the self-checking testbench, the remote model, the reference model and the protocol models |
-| `tests/` | the four-state and scan flush benches; `tests/cases/` holds the bad inputs of the project's own checks |
+| `tests/` | the four-state, divider phase and scan flush benches and the ingress proofs; `tests/cases/` holds the bad inputs of the project's own checks |
 | `constraints/` | the SDC of both modes (`func`, `shift`), by clock and interface, and the layout's own |
 | `flow/` | floorplan, macro, pin, power grid, scan, placement, clock tree, routing and ECO scripts and the flow settings |
 | `scripts/` | the floorplan, crossing, clock tree and touched-path checks and the supply feed point generator |
-| `signoff/` | the sign-off configurations of both releases, the locked limits, release 1.1's generated frozen exceptions, the generated feed points and the pending list |
+| `signoff/` | the sign-off configurations of the three releases, the locked limits, the generated frozen exceptions of releases 1.1 and 1.2 and the generated feed points |
 | `doc/` | the specification (`plan.rst`), the interface, the design review and the integration notes |
 | `runs/` | the run table and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
