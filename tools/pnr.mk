@@ -5,7 +5,9 @@ PNR_WORK    ?= $(PNR_ROOT)/build/flow
 PNR_VARIANT ?= base
 PNR_NETLIST ?= $(PNR_ROOT)/build/synth/sunward_mru.v
 PNR_SDC     ?= $(PNR_ROOT)/constraints/flow.sdc
-PNR_CONFIG   = $(PNR_ROOT)/flow/config.mk
+PNR_CONFIG_FILE ?= flow/config.mk
+PNR_CONFIG   = $(PNR_ROOT)/$(PNR_CONFIG_FILE)
+PNR_OUTLINE_TCL ?= flow/outline.tcl
 LAYPNR      ?= /usr/local/bin/laypnr
 PNR_THREADS ?= 8
 
@@ -65,7 +67,7 @@ pnr_import:
 floorplan: pnr_import
 	$(call pnr_stage,floorplan,import,\
 	  $(pnr_common) && $(call pnr_section,FLOORPLAN) && \
-	  cat $(PNR_ROOT)/flow/outline.tcl $(PNR_ROOT)/flow/footprint.tcl $(PNR_ROOT)/flow/macros.tcl \
+	  cat $(PNR_ROOT)/$(PNR_OUTLINE_TCL) $(PNR_ROOT)/flow/footprint.tcl $(PNR_ROOT)/flow/macros.tcl \
 	      $(PNR_ROOT)/flow/scan_swap.tcl $(PNR_ROOT)/flow/pdn.tcl $(PNR_ROOT)/flow/write_def.tcl,\
 	  $(PNR_RESULTS)/2_floorplan.def,\
 	  $(PNR_ORFS) do-floorplan && \
