@@ -8,6 +8,7 @@ PNR_SDC     ?= $(PNR_ROOT)/constraints/flow.sdc
 PNR_CONFIG_FILE ?= flow/config.mk
 PNR_CONFIG   = $(PNR_ROOT)/$(PNR_CONFIG_FILE)
 PNR_OUTLINE_TCL ?= flow/outline.tcl
+PNR_ECO_TCL     ?= flow/eco.tcl
 LAYPNR      ?= /usr/local/bin/laypnr
 PNR_THREADS ?= 8
 
@@ -108,10 +109,10 @@ route: grt
 # 5_route.odb, which the finish stage reads.
 eco: route
 	$(call pnr_stage,eco,route,\
-	  $(pnr_common) && echo "$(PNR_ECO_ARGS)" && cat $(PNR_ROOT)/flow/eco.tcl $(PNR_ROOT)/flow/stage_report.tcl,\
+	  $(pnr_common) && echo "$(PNR_ECO_ARGS)" && cat $(PNR_ROOT)/$(PNR_ECO_TCL) $(PNR_ROOT)/flow/stage_report.tcl,\
 	  $(PNR_RESULTS)/5_route.odb,\
 	  rm -f $(PNR_RESULTS)/5_route.odb && \
-	  $(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  $(PNR_ORFS) run RUN_SCRIPT=$(PNR_ROOT)/$(PNR_ECO_TCL) RUN_LOG_NAME_STEM=5_4_eco \
 	    ECO_REPAIR_ARGS="$(PNR_ECO_ARGS)" && \
 	  test -f $(PNR_RESULTS)/5_route.odb)
 
