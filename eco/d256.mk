@@ -1,0 +1,58 @@
+# RELEASE 2.0: THE FULL-DEPTH DERIVATIVE
+# Release 1.2's patched copy with TRACKER_DEPTH 256, laid out afresh from
+# synthesis in release 1.2's outline, keep-out, macro places, pins and supply
+# grid. The copy is build/d256/src, with its own build folder build/d256/run;
+# its layout is the flow variant d256 in the project's flow folder, with the
+# derivative's own flow configuration.
+D256_DIR      = build/d256
+D256_SOURCE   = $(D256_DIR)/src
+D256_RUN      = $(ROOT)/$(D256_DIR)/run
+D256_PATCHES  = $(ECO12_PATCHES) eco/rtl_2_0_depth.patch eco/rtl_2_0_admission.patch eco/bench_2_0.patch
+D256_DESIGN   = $(D256_SOURCE).json
+D256_VARIANT  = d256
+D256_CONFIG   = signoff/sunward_mru_d256.toml
+D256_COPY_MAKE = $(MAKE) --no-print-directory -C $(D256_SOURCE) PNR_WORK=$(PNR_WORK) PNR_VARIANT=$(D256_VARIANT) \
+                 PNR_CONFIG_FILE=flow/config_d256.mk PNR_OUTLINE_TCL=flow/outline_given.tcl \
+                 PNR_ECO_TCL=flow/eco_d256.tcl
+
+.PHONY: d256_source
+
+d256_source:
+	@$(MAKE) --no-print-directory eco_source ECO_SOURCE=$(D256_SOURCE) ECO_RUN=$(D256_RUN) \
+	  ECO_PATCHES="$(D256_PATCHES)"
+
+.PHONY: layout_2_0 signoff_2_0 views_compare_2_0 d256_ci
+
+# LAYOUT
+# The derivative's floorplan is checked against release 1.0's, whose ports,
+# pins, pin order, outline, macros and grid releases 1.1 and 1.2 kept.
+D256_SIGNOFF  = $(D256_DIR)/run/signoff/full
+D256_RESULTS  = $(PNR_WORK)/results/asap7/sunward_mru/$(D256_VARIANT)
+
+layout_2_0: d256_source floorplan
+	$(D256_COPY_MAKE) finish views picture picture_final check_floorplan_d256 check_floorplan_d256_bad
+
+# SIGN-OFF
+# The project's own checks run on the routed layout with the sign-off's
+# parasitics, whatever the verdict, and the hand-off views are checked
+# against the run's figures.
+signoff_2_0: layout_2_0
+	status=0; \
+	signoff run $(D256_CONFIG) $(SIGNOFF_FLAGS) --out $(D256_SIGNOFF) || status=1; \
+	$(D256_COPY_MAKE) -o finish four_state layout_checks CHECK_STAGE=6_final \
+	  CHECK_SPEF_SLOW=$(ROOT)/$(D256_SIGNOFF)/parasitics/SS.spef \
+	  CHECK_SPEF_FAST=$(ROOT)/$(D256_SIGNOFF)/parasitics/FF.spef || status=1; \
+	$(D256_COPY_MAKE) views_check views_check_bad VIEWS_RUN=full || status=1; \
+	exit $$status
+
+# VIEWS AGAINST RELEASE 1.2
+# Run once for the release, after layout_1_2 and layout_2_0: the LEF must
+# agree in outline and pins, the constraints must be equal, and the Liberty
+# and netlist differ as the design does.
+views_compare_2_0:
+	python3 eco/views_compare.py $(ECO12_RUN)/views $(D256_RUN)/views > $(D256_RUN)/views_compare.txt
+	@grep -v '^  ' $(D256_RUN)/views_compare.txt
+
+# CI judges the derivative's lock, design and bench on its copy.
+d256_ci: d256_source
+	signoff run $(D256_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/d256_ci
