@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import glob
 import math
 import os
@@ -83,8 +84,11 @@ def read_def(path, placed=True):
         x, y = int(x or 0), int(y or 0)
         layout["components"][unescape(name)] = (master, x / dbu, y / dbu, orient, x, y)
 
+    layout["pin_shapes"] = collections.Counter()
     for entry in section(text, "PINS", path):
         name = entry.split()[1]
+        for piece in re.findall(r"\+ (?:LAYER|PLACED|FIXED) [^+]*", entry):
+            layout["pin_shapes"][(unescape(name), " ".join(piece.split()))] += 1
         if "+ SPECIAL" in entry:
             continue
         match = re.search(r"\+ LAYER (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry, re.S)
@@ -102,7 +106,15 @@ def read_def(path, placed=True):
         layout["blockages"].append((layer, [int(value) / dbu for value in match.groups()[2:]]))
 
     layout["specials"] = []
+    layout["grid"] = collections.Counter()
+    vias = re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS", text, re.S | re.M)
+    for entry in vias.group(1).split(";") if vias else []:
+        if entry.strip():
+            layout["grid"][("via", " ".join(entry.split()))] += 1
     for entry in section(text, "SPECIALNETS", path):
+        net = entry.split()[1]
+        for wire in re.split(r"\s(?:\+ ROUTED|NEW)\s", entry)[1:]:
+            layout["grid"][(net, " ".join(wire.split()))] += 1
         for layer, width, x1, y1, x2, y2 in re.findall(
                 r"(M\d) (\d+) \+ SHAPE \S+ \( (\d+) (\d+) \) \( (\S+) (\S+) \)", entry):
             x2 = x1 if x2 == "*" else x2
@@ -160,7 +172,7 @@ def core_of(layout):
             max(row[2] for row in rows), max(row[1] for row in rows) + 0.27]
 
 
-def check_utilization(floorplan, sizes, results):
+def utilization_of(floorplan, sizes):
     keepout = keepout_of(floorplan)
     core = core_of(floorplan)
     free = (core[2] - core[0]) * (core[3] - core[1]) - (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
@@ -170,10 +182,20 @@ def check_utilization(floorplan, sizes, results):
             raise Failure(f"no LEF size for {component[0]}")
         width, height = sizes[component[0]]
         area += width * height
-    utilization = 100.0 * area / free
-    results.append(("utilization at the floorplan",
-                    abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                    f"{utilization:.2f}% of {free:.1f} um2, target {UTILIZATION}%"))
+    return 100.0 * area / free, free
+
+
+def check_utilization(floorplan, sizes, results, reference=None):
+    utilization, free = utilization_of(floorplan, sizes)
+    if reference is None:
+        results.append(("utilization at the floorplan",
+                        abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                        f"{utilization:.2f}% of {free:.1f} um2, target {UTILIZATION}%"))
+    else:
+        given, given_free = utilization_of(reference, sizes)
+        results.append(("utilization at the floorplan", None,
+                        f"{utilization:.2f}% of {free:.1f} um2 in the given outline, "
+                        f"against {given:.2f}% of {given_free:.1f} um2 for the reference"))
     width, height = floorplan["die"][2], floorplan["die"][3]
     results.append(("outline 1.4:1", abs(width / height - ASPECT) < 0.01,
                     f"{width:.3f} x {height:.3f} um, ratio {width / height:.3f}"))
@@ -394,12 +416,101 @@ def check_nets(layout, results):
                     f"{len(undriven)} undriven, such as {undriven[0]}" if undriven else "all driven"))
 
 
+# REFERENCE FLOORPLAN
+def show(value):
+    if isinstance(value, tuple):
+        return " ".join(show(item) for item in value)
+    if isinstance(value, float):
+        return f"{value:.3f}"
+    return str(value)
+
+
+def compare(name, reference, layouts, items_of, summary, results):
+    expected = items_of(reference)
+    faults = []
+    for stage, layout in layouts:
+        found = items_of(layout)
+        faults += [f"{stage}: no {show(key)}" for key in sorted(expected.keys() - found.keys(), key=str)]
+        faults += [f"{stage}: {show(key)} is new" for key in sorted(found.keys() - expected.keys(), key=str)]
+        faults += [f"{stage}: {show(key)} {show(found[key])} for {show(expected[key])}"
+                   for key in sorted(expected.keys() & found.keys(), key=str) if found[key] != expected[key]]
+    results.append((name, not faults,
+                    "; ".join(faults[:3]) + (f" and {len(faults) - 3} more" if len(faults) > 3 else "")
+                    if faults else summary(expected)))
+
+
+def outline_items(layout):
+    items = {"die": tuple(layout["die"]), "core": tuple(core_of(layout))}
+    items.update((f"row {index}", row) for index, row in enumerate(layout["rows"]))
+    return items
+
+
+def keepout_items(layout):
+    items = collections.defaultdict(tuple)
+    for layer, box in layout["blockages"]:
+        items[f"{layer} blockage"] += (tuple(box),)
+    return items
+
+
+def macro_items(layout):
+    return {name: component[:4] for name, component in layout["components"].items()
+            if component[0].startswith("fakeram")}
+
+
+def order_items(layout):
+    sides = collections.defaultdict(list)
+    for name, (layer, x, y) in layout["pins"].items():
+        side = pin_side(layout, x, y)
+        sides[side].append((x if side in ("south", "north") else y, name))
+    return {(side, index): name for side, pins in sides.items() for index, (place, name) in enumerate(sorted(pins))}
+
+
+def supply_pins(layout):
+    return {key: count for key, count in layout["pin_shapes"].items() if key[0] not in layout["pins"]}
+
+
+def signal_pins(layout):
+    return {key: count for key, count in layout["pin_shapes"].items() if key[0] in layout["pins"]}
+
+
+def grid_summary(grid):
+    straps = collections.Counter()
+    for (net, wire), count in grid.items():
+        layer, width = wire.split()[:2]
+        if net != "via" and width != "0":
+            straps[(layer, int(width))] += count
+    return (f"{sum(grid.values())} wires, vias and via rules, wires by layer and width " +
+            ", ".join(f"{layer} {width / 1000:.3f} um ({count})" for (layer, width), count in sorted(straps.items())))
+
+
+def check_reference(reference, layouts, results):
+    compare("die and core as the reference", reference, layouts, outline_items,
+            lambda items: f"die {show(items['die'][2:])} um, core {show(items['core'])} um, {len(items) - 2} rows", results)
+    compare("keep-out and its M1 to M7 obstructions as the reference", reference, layouts, keepout_items,
+            lambda items: f"{', '.join(sorted(key.split()[0] for key in items))} at {show(items['PLACEMENT blockage'])}",
+            results)
+    compare("macro places and orientations as the reference", reference, layouts, macro_items,
+            lambda items: f"{len(items)} macros", results)
+    compare("pin names, layers, shapes and places as the reference", reference, layouts, signal_pins,
+            lambda items: f"{len({name for name, piece in items})} pins, {sum(items.values())} shapes and places", results)
+    compare("pin order along each side as the reference", reference, layouts, order_items,
+            lambda items: ", ".join(f"{side} {sum(1 for key in items if key[0] == side)}"
+                                    for side in ("south", "north", "west", "east", "inside")
+                                    if any(key[0] == side for key in items)), results)
+    compare("supply grid as the reference", reference, layouts, lambda layout: layout["grid"], grid_summary, results)
+    compare("supply pins as the reference", reference, layouts, supply_pins,
+            lambda items: f"{', '.join(sorted({name for name, piece in items}))}, "
+                          f"{sum(items.values())} shapes and places", results)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets on the placed layout")
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--chains", required=True, help="scan chains from the stitch step")
+    parser.add_argument("--reference", help="floorplan DEF whose outline, keep-out, macros, pins and supply grid "
+                        "are given; the utilization is then reported, not held to its window")
     arguments = parser.parse_args()
 
     results = []
@@ -409,7 +520,13 @@ def main():
             raise Failure("FLOW_HOME is not set")
         sizes = read_sizes(flow_home)
         check_settings(read(arguments.config), results)
-        check_utilization(read_def(arguments.floorplan, placed=False), sizes, results)
+        floorplan = read_def(arguments.floorplan, placed=False)
+        reference = None
+        if arguments.reference:
+            if os.path.realpath(arguments.reference) == os.path.realpath(arguments.floorplan):
+                raise Failure(f"{arguments.floorplan} is given as its own reference")
+            reference = read_def(arguments.reference, placed=False)
+        check_utilization(floorplan, sizes, results, reference)
         placed = read_def(arguments.placed)
         for name, component in placed["components"].items():
             if component[0] not in sizes:
@@ -419,13 +536,16 @@ def main():
         check_macros(placed, sizes, results)
         check_scan(placed, read_chains(arguments.chains), results)
         check_nets(placed, results)
+        if reference is not None:
+            check_reference(reference, [("floorplan", floorplan), ("placed", placed)], results)
     except Failure as failure:
         results.append(("inputs", False, str(failure)))
 
     for name, passed, detail in results:
-        print(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
-    failed = sum(1 for result in results if not result[1])
-    print(f"{len(results) - failed} passed, {failed} failed")
+        print(f"{'NOTE' if passed is None else 'PASS' if passed else 'FAIL'}  {name}: {detail}")
+    failed = sum(1 for result in results if result[1] is False)
+    reported = sum(1 for result in results if result[1] is None)
+    print(f"{len(results) - failed - reported} passed, {failed} failed" + (f", {reported} reported" if reported else ""))
     return 1 if failed else 0
 
 
