@@ -3,7 +3,8 @@
 # synthesis in release 1.2's outline, keep-out, macro places, pins and supply
 # grid. The copy is build/d256/src, with its own build folder build/d256/run;
 # its layout is the flow variant d256 in the project's flow folder, with the
-# derivative's own flow configuration.
+# derivative's own flow configuration. The scan flush's bad case names two
+# chains of the layout, whose chains are stitched afresh.
 D256_DIR      = build/d256
 D256_SOURCE   = $(D256_DIR)/src
 D256_RUN      = $(ROOT)/$(D256_DIR)/run
@@ -13,7 +14,7 @@ D256_VARIANT  = d256
 D256_CONFIG   = signoff/sunward_mru_d256.toml
 D256_COPY_MAKE = $(MAKE) --no-print-directory -C $(D256_SOURCE) PNR_WORK=$(PNR_WORK) PNR_VARIANT=$(D256_VARIANT) \
                  PNR_CONFIG_FILE=flow/config_d256.mk PNR_OUTLINE_TCL=flow/outline_given.tcl \
-                 PNR_ECO_TCL=flow/eco_d256.tcl
+                 PNR_ECO_TCL=flow/eco_d256.tcl SCAN_FLUSH_CASE=scan_chain_swap_d256
 
 .PHONY: d256_source
 
@@ -47,9 +48,10 @@ signoff_2_0: layout_2_0
 
 # VIEWS AGAINST RELEASE 1.2
 # Run once for the release, after layout_1_2 and layout_2_0: the LEF must
-# agree in outline and pins, the constraints must be equal, and the Liberty
-# and netlist differ as the design does.
+# agree in outline and pins, the constraints must be the same files, and the
+# boundary constraints, Liberty and scan chains differ as the layout does.
 views_compare_2_0:
+	diff -r -q $(ECO12_SOURCE)/constraints $(D256_SOURCE)/constraints && echo "constraints: the same files as release 1.2's"
 	python3 eco/views_compare.py $(ECO12_RUN)/views $(D256_RUN)/views > $(D256_RUN)/views_compare.txt
 	@grep -v '^  ' $(D256_RUN)/views_compare.txt
 

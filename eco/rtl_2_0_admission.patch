@@ -6,7 +6,8 @@ full rate needs 254.5. The ingress now counts the occupancy against the entry th
 the completion fetches, which retires in the next cycle, and keeps room for three
 lines: at most two other lines are allocated between the sample and the admitted
 line's allocation, and RETIRE has passed the fetched entry by then, so the line is
-allocated with at most DEPTH - 1 entries in use.
+allocated with at most DEPTH - 1 entries in use. The reset-state check's broken
+completion gets the new port too.
 
 --- a/rtl/mru_ingress.sv
 +++ b/rtl/mru_ingress.sv
@@ -86,3 +87,21 @@ allocated with at most DEPTH - 1 entries in use.
      .retire_seq           (retire_seq),
      .retire_step          (retire_step),
      .retire_report_valid  (retire_report_valid),
+--- a/tests/cases/control_output_unknown/mru_completion.sv
++++ b/tests/cases/control_output_unknown/mru_completion.sv
+@@ -28,6 +28,7 @@
+ 
+   // RETIRE
+   output logic                            retire,
++  output logic [15:0]                     fetch_seq,      // next line to fetch, RETIRE a cycle ahead
+   output logic [15:0]                     retire_seq,
+   output logic                            retire_step,
+   output logic                            retire_report_valid,
+@@ -192,6 +193,7 @@
+   end
+ 
+   assign retire_seq = retire_seq_q;
++  assign fetch_seq  = read_seq_q;
+ 
+   // COMPLETION BUFFER
+   assign pop        = mesh_cpl_valid && mesh_cpl_ready;
