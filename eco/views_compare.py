@@ -5,7 +5,9 @@ For each Liberty file present in both view folders, the pins' capacitance and
 every timing arc's tables are compared, and a pin is listed where its
 capacitance moves by more than --cap-fF or any table value of an arc moves by
 more than --time-ps. Arcs found in one release only are listed as such. The
-LEF, the pin order and the scan chains are compared as text. The script
+LEF, the pin order and the scan chains are compared as text. Each boundary
+constraint file is compared with its values left out, and then by its values,
+since they follow each layout's clock arrivals. The script
 reports; it judges nothing, and it stops with an error if a folder lacks a
 view or a Liberty file cannot be read.
 """
@@ -121,6 +123,25 @@ def compare_liberty(old_path, new_path, cap_limit, time_limit):
     return len(old), lines
 
 
+NUMBER = re.compile(r"-?\d+\.\d+")
+
+
+def compare_constraints(old_path, new_path):
+    old = old_path.read_text().splitlines()
+    new = new_path.read_text().splitlines()
+    if [NUMBER.sub("N", line) for line in old] != [NUMBER.sub("N", line) for line in new]:
+        return "commands or objects differ"
+    moved = 0
+    largest = 0.0
+    for old_line, new_line in zip(old, new):
+        if old_line == new_line:
+            continue
+        moved += 1
+        for a, b in zip(NUMBER.findall(old_line), NUMBER.findall(new_line)):
+            largest = max(largest, abs(float(a) - float(b)))
+    return f"same commands and objects, {moved} of {len(old)} lines with other values, by up to {largest:.3f} ps"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("old", type=pathlib.Path, help="view folder of the earlier release")
@@ -136,6 +157,14 @@ def main():
                 raise SystemExit(f"views_compare: missing {path}")
         same = paths[0].read_bytes() == paths[1].read_bytes()
         print(f"{name}: {'identical' if same else 'differs'}")
+
+    constraints = sorted(p.name for p in args.old.glob("*.boundary.sdc"))
+    if not constraints:
+        raise SystemExit(f"views_compare: no boundary constraints in {args.old}")
+    for name in constraints:
+        if not (args.new / name).is_file():
+            raise SystemExit(f"views_compare: missing {args.new / name}")
+        print(f"{name}: {compare_constraints(args.old / name, args.new / name)}")
 
     libs = sorted(p.name for p in args.old.glob("*.lib"))
     if not libs:
