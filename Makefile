@@ -26,6 +26,8 @@ include scripts/checks.mk
 include scripts/views.mk
 include model/murphi/model.mk
 include eco/eco.mk
+include eco/d256.mk
+include eco/d256_proofs.mk
 
 # LAYOUT
 # The whole layout to GDS with its hand-off views, its picture and the supply
@@ -44,57 +46,71 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early
 
 # CONTINUOUS INTEGRATION
-# Three parts run side by side: the function checks, the newest release's
-# checks and proofs, and the layout part. In the layout part the
-# constraint check on the placed design runs beside the clock tree, and
-# the layout checks, each a session of its own, run side by side. The
-# layout checks run on the clock-tree stage, with parasitics estimated
+# The patched copies are made first, so that the three parts, which run side
+# by side, only read them: the function checks of release 1.0, the newest
+# release's checks and the proofs of both lines, and the derivative's layout
+# to the clock tree. In the layout part the constraint check on the placed
+# design runs beside the clock tree, and the layout checks, each a session of
+# its own, run side by side on the clock-tree stage, with parasitics estimated
 # from placement. The crossings are judged at SS alone: hold at FF is
 # repaired again after global route, and on release-1.0 a div4 to core
 # crossing read -1.7 ps at FF on the tree's estimate and +54.4 ps routed.
 # make signoff judges both corners on the routed layout.
-.PHONY: ci_function ci_release ci_layout ci_layout_early ci_layout_tree
+.PHONY: ci_sources ci_function ci_release ci_layout ci_layout_early ci_layout_tree
 
-ci:
+ci: ci_sources
 	$(MAKE) --no-print-directory -j 3 ci_function ci_release ci_layout
+
+ci_sources:
+	$(MAKE) --no-print-directory -j1 eco12_source reset_entry_source d256_source d256_reset_entry_source
 
 ci_function:
 	$(MAKE) --no-print-directory -j1 function
 
 ci_release:
-	$(MAKE) --no-print-directory -j1 eco12_ci
+	$(MAKE) --no-print-directory -j1 d256_ci eco12_ci
+	$(MAKE) --no-print-directory -j1 occupancy_proof_2_0 occupancy_proof_2_0_bad ingress_proof_2_0 \
+	  ingress_proof_2_0_bad recovery_proof_2_0 recovery_proof_2_0_bad
 	$(MAKE) --no-print-directory -j1 ingress_full_proof ingress_full_proof_bad ingress_full_proof_1_2 \
 	  ingress_full_proof_1_2_bad recovery_proof recovery_proof_bad
 
 ci_layout:
 	$(MAKE) --no-print-directory -j1 place check_floorplan check_floorplan_bad
+	$(D256_COPY_MAKE) -j1 place check_floorplan_d256 check_floorplan_d256_bad
 	$(MAKE) --no-print-directory -j 2 ci_layout_early ci_layout_tree
 
 ci_layout_early:
-	$(MAKE) --no-print-directory -j1 early
+	signoff run $(D256_CONFIG) --early $(D256_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/d256_early
 
 ci_layout_tree:
-	$(MAKE) --no-print-directory -j1 four_state
-	$(MAKE) --no-print-directory -j1 equivalence NETLIST=$(PNR_RESULTS)/3_place.v SCAN=1
-	$(MAKE) --no-print-directory -j1 cts_views
-	$(MAKE) --no-print-directory -j1 check_cell_models CHECK_STAGE=4_cts
-	$(MAKE) --no-print-directory -j 5 scan_flush scan_flush_bad reset_state_netlist crossing_report_slow \
+	$(D256_COPY_MAKE) -j1 four_state
+	$(D256_COPY_MAKE) -j1 equivalence NETLIST=$(D256_RESULTS)/3_place.v SCAN=1
+	$(D256_COPY_MAKE) -j1 cts_views
+	$(D256_COPY_MAKE) -j1 check_cell_models CHECK_STAGE=4_cts
+	$(D256_COPY_MAKE) -j 5 scan_flush scan_flush_bad reset_state_netlist crossing_report_slow \
 	  crossing_report_bad clock_tree_report clock_tree_report_bad CHECK_STAGE=4_cts
 
 # FULL SIGN-OFF
-# Every release is built and judged from this checkout. Release 1.0 is the
-# routed layout with its own configuration. Release 1.1 is the functional
-# ECO on that layout, and release 1.2 the recovery ECO on release 1.1's
-# (eco/). Each ECO is judged by its own configuration, and its own checks
-# run in its patched copy on its layout. The target fails if anything
-# fails, and the runs' figures go to runs/signoff.csv.
+# make signoff builds and judges the newest release, 2.0, the full-depth
+# derivative laid out afresh from synthesis (eco/d256.mk). Each 1.x release
+# has a target of its own: release 1.0 is the routed layout with its own
+# configuration, release 1.1 the functional ECO on that layout, and release
+# 1.2 the recovery ECO on release 1.1's (eco/). Each is judged by its own
+# configuration, and its own checks run in its patched copy on its layout.
+# A target fails if anything fails, and the runs' figures go to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
 
-signoff:
+.PHONY: signoff_all
+
+signoff: signoff_2_0
+
+signoff_all:
 	status=0; \
 	$(MAKE) --no-print-directory signoff_1_0 || status=1; \
 	$(MAKE) --no-print-directory signoff_1_1 || status=1; \
 	$(MAKE) --no-print-directory signoff_1_2 || status=1; \
+	$(MAKE) --no-print-directory signoff_2_0 || status=1; \
 	exit $$status
 
 # The project's own checks run on the routed layout with the sign-off's

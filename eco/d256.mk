@@ -58,3 +58,10 @@ views_compare_2_0:
 # CI judges the derivative's lock, design and bench on its copy.
 d256_ci: d256_source
 	signoff run $(D256_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/d256_ci
+
+# RELEASE PICTURE
+# The routed layout's picture, reduced for the README and the run record.
+.PHONY: picture_2_0
+
+picture_2_0:
+	convert $(PNR_WORK)/reports/asap7/sunward_mru/$(D256_VARIANT)/final.png -resize 900x -colors 64 runs/release-2.0.png
