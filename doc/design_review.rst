@@ -358,3 +358,103 @@ checks, and RR-5 is older than the change. Release 1.2 takes all five.
        in every div4 phase with each beat due at E+1; release 1.1 fails
        ``resets`` and ``reset_message`` (``mesh write ready during a core
        reset``)
+
+After release 1.2, the full-depth derivative (release 1.2's RTL with
+``TRACKER_DEPTH`` 256, laid out afresh in the same outline and pins) was
+reviewed against the requirements, the plan, the locked limits, the release
+1.2 RTL of every unit that depends on the depth with its patches applied, the
+bench's depth checks, the proofs, the floorplan scripts and check, and the run
+records. The ring arithmetic, the full ring, the budgets and the floorplan
+were worked through by reading, and nothing was run. These were found sound
+at 256: the ring counters, which wrap at 255, the mark walker's start
+correction (``DEPTH_WRAP`` is 0, exact modulo 256), the tracker's group and
+copy splits, the admission test, the merge's signed distances, the 9-bit
+occupancy register with the bench's occupancy checks, and the proofs' generic
+depth. Release 2.0 takes the four cases of the table. Its last row was found
+afterwards by the bench's workload run at 256, not by the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FD-1
+     - The 1.x core less the keep-out is 54,554 um2. Depth 256 adds about
+       1,080 um2 of cells, so release 1.2's outline starts at 54.5 to 55.0%
+       and the 1.x floorplan check (53.0 +/- 0.5%) fails. An outline solved
+       at 53% needs about 63,000 um2, past the locked die area of
+       61,420 um2, and moves every pin and the keep-out.
+     - high
+     - Release 2.0 keeps release 1.2's outline, keep-out and pins as given,
+       because the keep-out is the base die's TSV field and the chiplet
+       floorplan fixes the pins. Its utilization is its own, 54.77% at the
+       floorplan. The derivative's floorplan check holds the die, core, rows,
+       keep-out, macros, pins, pin order and supply grid to release 1.0's
+       floorplan and reports the utilization. The 1.x check keeps its 53%
+       window.
+     - the derivative's floorplan check and its bad case (a pin moved, two
+       pins swapped, the keep-out shifted, a macro moved, a strap moved and
+       the die grown, each failing on its own item); the frozen check on
+       ports, pins, pin order and outline against release 1.0's floorplan
+   * - FD-2
+     - Power is taken on the workload, which at 256 runs at the full line
+       rate instead of 78% of it. Every toggle that follows the lines rises
+       by about 28%, so the plan's estimate of about 8 mW more, mostly flop
+       clock load, was low by about half.
+     - low
+     - Estimated again before the layout from release 1.2's instance power
+       table, scaled by the rate (1.2862) on every toggle that follows the
+       lines and by the register count (1.1211) on the clock tree: 219.35 mW,
+       21.8 mW more, 16.6 mW of it in the macros. The first trial gave
+       204.82 mW at a 98.40% rate, with the macros' internal power at
+       57.399 mW as in release 1.2, because their typical-only Liberty power
+       does not follow the accesses. The macro share of the estimate is an
+       error of our estimate model.
+     - the estimate in the specification (219.35 mW) against the sign-off's
+       power, 203.9 mW
+   * - FD-3
+     - The plan said rows 201 to 255 of every bank are unused in the 1.x
+       line. The replay and header banks are addressed by G mod 256, so
+       every row is used in rotation at any depth, and at 256 the newest
+       write lands in the row of the line just retired.
+     - low
+     - The claim is struck, and the specification never carried it. Safety
+       rests on the interface's rule that line G + 256 is allocated only
+       after G has retired. A line is allocated with at most 255 entries in
+       use, so G has retired.
+     - ``+test=full_ring_unaliased``, ``+test=loss_regions``,
+       ``+test=retrain`` and ``+test=wrap`` at depth 256
+   * - FD-4
+     - ``mark_full_ring`` in ``+test=loss_regions`` builds DEPTH + 40
+       regions as ``region_at(bank, i % 256, (3 * i) % 64)``. At 256, lines
+       i and i + 256 share the ring index and the region, so a walker that
+       reads the stale entry still marks the right region.
+     - low
+     - ``eco/bench_2_0.patch``, which only adds lines, adds
+       ``+test=full_ring_unaliased``. For each path in turn it fills the ring
+       with acknowledges held, loses the path and sends 808 lines, each with
+       a region of its own. The occupancy must fall to at most DEPTH / 8 (9
+       measured), and the regions streamed must be exactly those sent.
+     - ``+test=full_ring_unaliased``, seeds 1 to 8 in the simulator and 1 to
+       6 in Verilator; the planted fault ``walker_stale_read`` fails it
+       ("region 35337 was marked at cycle 1260 and never streamed after it")
+       and ``+test=loss_regions``, both in the sign-off's faults check
+   * - rate at 256
+     - With the 1.x admission the workload run at 256 measures
+       ``line_rate_pct`` 98.40 against the locked 99. Each line lives 509
+       cycles at 201 and at 256 alike, so the full rate needs 254.5 lines in
+       the tracker, and admission at HEAD - RETIRE <= DEPTH - 4, sampled two
+       cycles ahead, holds 250.57 on average. The plan's 99.3 to 99.5% scaled
+       the 1.x occupancy and left out the fixed room of four lines.
+     - high
+     - ``eco/rtl_2_0_admission.patch`` takes the occupancy against FETCH,
+       the completion's read pointer, with room for three lines. Room for two
+       against RETIRE overflows the tracker (a counterexample at step 518),
+       and room for three against RETIRE gives 98.80%.
+     - ``+test=workload`` (``line_rate_pct`` 100.00 at 256, unscaled) and
+       the locked limit on it; the occupancy proof at 256 (k-induction closes at
+       step 4, room for two lines fails at step 517)

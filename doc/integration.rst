@@ -30,7 +30,8 @@ release 1.0's, and release 1.1's differ from them only as that section says.
 Release 1.2, the recovery ECO on release 1.1 described below, is signed off
 by its own configuration in the clean ``make signoff`` of
 ``runs/release-1.2.rst``, which judged releases 1.0 and 1.1 again with the
-same figures.
+same figures. Release 2.0, the full-depth derivative described below, is laid
+out afresh and is not yet signed off.
 
 
 Release 1.1
@@ -116,6 +117,48 @@ figures above come from ``eco/views_compare.py`` on the views of releases 1.1
 and 1.2 in the clean run of ``runs/release-1.2.rst`` (its report equals, line
 for line, that of the trial layout of ``runs/release-1.2-trial.rst``), and
 from that run's sign-off and clock tree reports.
+
+Release 2.0
+===========
+
+Release 2.0 is the full-depth derivative, which the chip team takes for full
+bandwidth on a long path. It is release 1.2's RTL with 256 tracker entries per
+path and admission against the completion's read pointer, synthesized and laid
+out afresh in release 1.2's outline, keep-out, pins and supply grid. It is a
+drop-in for release 1.2 in the same chiplet floorplan, and it is judged by its
+own configuration, ``sunward_mru-d256``, with the locked limits. For the chip
+team it changes this.
+
+- Bandwidth. The block sustains one line every two core cycles to both paths
+  at the 480 ns round trip (``line_rate_pct`` 100.00 on the workload), where
+  release 1.2 sustains 201/256 of it (77.75%). The latencies stay 8 cycles
+  from first beat to flit and 7 from a path-down message to the last flit.
+- Function. Beat 0 is admitted while HEAD - FETCH is at most 253, and
+  OCCUPANCY reads 0 to 256 where it read 0 to 201 (the ports and registers
+  document, section Mesh write). No other behaviour at the ports changes.
+- Timing and power models. Placement and clock tree are new, so every
+  Liberty arc is the derivative's own, and the mean clock arrival that the
+  resolved constraints add to the core budgets is 277.3 ps at SS (262 ps on
+  release-1.0). The sign-off's power at TT on the workload is 203.9 mW,
+  against 197.53 mW in release 1.2, and the static drop is 1.09% on VDD and
+  1.14% on VSS, against 1.19% on each rail.
+- Size. Synthesis gives 59,329 cells and 15,696 registers, against 53,152 and
+  14,001 in release 1.2, and the placed layout holds 77,937 cells.
+- Scan. The 16 chains are stitched afresh, 14 on ``clk_core``, one on
+  ``clk_div2`` and one on ``clk_div4`` (13, two and one before). The core
+  chains hold 1,019 or 1,020 flops, the div2 chain 1,400 and the div4 chain 12,
+  so a flush takes 1,464 shift cycles. Release 1.2's chain list and patterns do not apply, and
+  release 2.0's ``sunward_mru.scan_chains.txt`` must be used.
+
+It does not change the outline and pins of the LEF, the pin order, the
+constraints (the same files as release 1.2's), the clocks and their sources,
+the resets, the port budgets, the supply grid and its feed points, or the SRAM
+views. The feed points written from the derivative's routed DEF equal release
+1.x's 207 a rail exactly. ``make views_compare_2_0`` compares the hand-off
+views with release 1.2's. The LEF, obstructions included, and the pin order
+came out identical, the constraint files are the same files, and the boundary
+constraints hold the same commands and objects, with values that follow the
+layout's clock arrivals (by up to 16.6 ps in func at SS).
 
 Pins
 ====

@@ -304,13 +304,44 @@ that is bits 36 to 20 of the byte offset in the window. A line outside the
 window wraps into it, so software must keep mirrored writes inside the window.
 
 ``mesh_wr_ready`` is low during a core reset and during the log sweep that
-follows it. The first beat of a line is accepted only while the tracker holds
-at most ``TRACKER_DEPTH`` - 4 lines, no log sweep runs and no path waits to go
-live. The four entries left cover the lines already accepted but not yet
-allocated. The second beat of a line is always accepted, in the cycle after
-the first at the earliest, unless a core reset comes. A line that has been
-accepted therefore never waits for a tracker entry or for a path that comes
-up, and its latency from first beat to flit does not grow with the load.
+follows it. The first beat of a line is accepted only while the tracker has
+room, no log sweep runs and no path waits to go live, each as it stood two
+core cycles before the beat, because the terms pass two registers on their way
+to ``mesh_wr_ready``. The room kept covers the lines already accepted but not
+yet allocated. It is the one rule of this port that depends on the tracker
+depth, and it differs between the releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * -
+     - releases 1.0 to 1.2
+     - release 2.0
+   * - ``TRACKER_DEPTH``
+     - 201
+     - 256
+   * - beat 0 accepted while
+     - HEAD - RETIRE <= ``TRACKER_DEPTH`` - 4 (197)
+     - HEAD - FETCH <= ``TRACKER_DEPTH`` - 3 (253)
+   * - OCCUPANCY, HEAD - RETIRE
+     - 0 to 201
+     - 0 to 256
+   * - line rate at the 480 ns round trip
+     - 201/256 of one line every two core cycles
+     - one line every two core cycles
+
+FETCH is the next line whose tracker entry the completion merge reads, and
+RETIRE follows it one cycle later. FETCH is therefore RETIRE + 1 in a cycle at
+the end of which RETIRE advances, and equals RETIRE in any other cycle. In
+every release a line is allocated with at most ``TRACKER_DEPTH`` - 1 entries
+in use, so HEAD - RETIRE never exceeds ``TRACKER_DEPTH``. The rate is measured
+as the specification's section Performance gives it.
+
+The second beat of a line is always accepted, in the cycle after the first at
+the earliest, unless a core reset comes. A line that has been accepted
+therefore never waits for a tracker entry or for a path that comes up, and its
+latency from first beat to flit does not grow with the load.
 
 
 Completion
@@ -484,7 +515,7 @@ Registers
      - OCCUPANCY
      - RO
      - 0
-     - [8:0] HEAD - RETIRE
+     - [8:0] HEAD - RETIRE, at most ``TRACKER_DEPTH`` (see Mesh write)
    * - 0x18
      - PATH_A
      - RO
@@ -528,7 +559,9 @@ Replay and header slots
     A bank is written in write slots and read in read slots, never both in one
     cycle. The slot of line G is rewritten with line G + 256 only after G has
     retired, and a live path reads only lines at or above its acknowledge
-    pointer, so a read never meets a write of its slot.
+    pointer, so a read never meets a write of its slot. At depth 256 this
+    holds with no row in hand, since the newest line can be written into the
+    row of the line just retired.
 
 Dirty-log words
     Mark walkers A and B, the resync walker's scan and clears, and the sweeps

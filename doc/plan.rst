@@ -124,6 +124,7 @@ pipelining for the routed paths added the difference: registered copies of
 the unit resets, the log bank inputs taken from flops a cycle ahead, and the
 extra stages in the tracker, resync walker and mark walker. We keep the depth,
 since the count is an estimate, and neither pad nor cut the design to meet it.
+Release 2.0 sets the depth to 256 (see Release 2.0 full-depth derivative).
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +196,10 @@ All pointers are 16-bit global sequence numbers and wrap at 65,536.
    * - RETIRE
      - completion
      - G of the next line to be retired
+   * - FETCH
+     - completion
+     - G of the next line whose tracker entry the merge reads. RETIRE follows
+       it one cycle later.
    * - ACK_p
      - egress p
      - next G that path p has not acknowledged
@@ -463,7 +468,9 @@ while any of these holds:
 - a log sweep runs,
 - either path waits in UP_WAIT.
 
-Beat 1 always follows its beat 0, and a line that has been admitted is
+Release 2.0 takes the occupancy as HEAD - FETCH instead and leaves room for
+three lines (see Release 2.0 full-depth derivative, section Rate). Beat 1
+always follows its beat 0, and a line that has been admitted is
 allocated in the cycle the sequencer sees it. From release 1.2 the ingress
 has no skid register and the sequencer no full flag. Releases 1.0 and 1.1
 carry both, and neither can act (see Surviving mutants).
@@ -1881,3 +1888,440 @@ setup and hold slack at every register whose fan-in the patch changes, in
 both modes at SS and FF, on release 1.1's layout and on release 1.2's. At FF
 the mesh write input registers must hold at least 8.1 ps, the block's worst
 hold in release 1.1.
+
+
+Release 2.0 full-depth derivative
+=================================
+
+Release 2.0 is the block that the chip team takes for full bandwidth on a long
+path. It is release 1.2's RTL with ``TRACKER_DEPTH`` 256 and one change to the
+admission stall, synthesized and laid out afresh, and it is a drop-in for
+release 1.2 in the same chiplet floorplan. Make builds it in a copy,
+``build/d256/src``, that takes release 1.2's patches and then
+``eco/rtl_2_0_depth.patch``, ``eco/rtl_2_0_admission.patch`` and
+``eco/bench_2_0.patch``. The copy is laid out as the flow variant ``d256``
+with ``flow/config_d256.mk`` and judged by ``signoff/sunward_mru_d256.toml``,
+the variant ``sunward_mru-d256`` of the block, so the locked limits apply in
+full. The 1.x line stays as it is, buildable and signed off.
+
+RTL at depth 256
+----------------
+
+The index width stays 8 bits, so 256 is the first depth in the range that no
+longer fits in a ring index. We read every use of the depth in the patched
+copy, and every register whose range must reach the ring size. Most constants
+that hold the depth are integers or 16-bit values. These needed a closer
+look.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - module
+     - at 201
+     - at 256
+     - why it holds at 256
+   * - ``LAST_INDEX``
+     - ``mru_sequencer``, ``mru_dirty_log``
+     - 200
+     - 255
+     - The wrap at the last index is the natural 8-bit overflow.
+   * - ``DEPTH_WRAP``
+     - ``mru_dirty_log``
+     - 201
+     - 0
+     - The mark walker's start index is corrected modulo 256, so adding 0 is
+       exact and both arms of its select are equal.
+   * - ``GROUPS``, ``LAST_GROUP``, ``LAST_SLOT``
+     - ``mru_tracker``
+     - 13, 12, 8
+     - 16, 15, 15
+     - The 4-bit group number reaches 15. The last group is full, so the
+       wrap tests and the plain rotation give the same next entry.
+   * - admission limit
+     - ``mru_ingress``
+     - 197, against HEAD - RETIRE
+     - 253, against HEAD - FETCH
+     - Cast to 16 bits (see Rate below).
+
+``DEPTH_WRAP`` is the one constant that becomes 0. The OCCUPANCY field is
+9 bits wide and holds HEAD - RETIRE, which reaches at most ``TRACKER_DEPTH``.
+The completion merge's signed distances are 16 bits and never exceed
+DEPTH + 1. The egress, the resync walker and the log sweep hold no depth. The
+admission change of ``eco/rtl_2_0_admission.patch`` is the one further RTL
+change, and no RTL change was made for timing.
+
+Size
+----
+
+We estimated the derivative from the first synthesis at 256, which gave
+55,773 instances against 48,974 at 201. Synthesis of the patched copy gives
+this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - estimate
+     - release 2.0
+     - change
+   * - cells
+     - 53,152
+     - about 61,000
+     - 59,329
+     - +6,177
+   * - registers
+     - 14,001
+     - about 15,600
+     - 15,696
+     - +1,695
+   * - standard-cell area
+     - 7,374.6 um2
+     - about 8,455 um2
+     - 8,408.5 um2
+     - +1,033.9 um2
+   * - area with the 20 macros
+     - 27,037.3 um2
+     -
+     - 28,071.2 um2
+     - +1,033.9 um2
+
+With the macros the derivative has 59,349 instances. Before the admission
+change the same synthesis gave 59,380 cells, 15,703 registers and
+28,075.9 um2. The planned size of release 2.0 is corrected to the measured
+59,329 cells, and the design is neither padded nor cut to meet an estimate.
+
+Outline and utilization
+-----------------------
+
+The keep-out is the base die's power TSV field and the chiplet floorplan fixes
+the block's pins, so the outline is release 1.2's 292.572 x 208.980 um, taken
+as given and not solved from the netlist. ``flow/outline_given.tcl`` sets the
+die from ``GIVEN_DIE`` and the core 1.08 um inside it, and it stops if the core
+falls off the row and site grid. The keep-out, macro places and orientations,
+pins, pin order and supply grid then come out as release 1.2's.
+
+Utilization is measured as in the 1.x line, by the derivative's floorplan
+check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 1.0's floorplan
+   * - cells with scan flops and taps
+     - 10,217.4 um2
+     -
+   * - macros
+     - 19,662.7 um2
+     - 19,662.7 um2
+   * - core outside the keep-out
+     - 54,554.0 um2
+     - 54,554.0 um2
+   * - utilization at the floorplan
+     - 54.77%
+     - 53.00%
+   * - placed (first trial)
+     - 56.15%
+     -
+   * - routed
+     - 57.59%
+     -
+
+The 1.x records give 52.99% for release 1.0, a figure from an earlier build.
+An outline at 53% for 256 entries would need 56,378 um2 outside the keep-out,
+a die of about 63,000 um2. That is past the locked die area of 61,420 um2, and
+it would move every pin and the keep-out (FD-1). The 53% starting figure is
+therefore the 1.x line's, and 54.77% is the derivative's own.
+
+``scripts/check_floorplan.py`` with ``--reference`` (``make
+check_floorplan_d256``) holds the derivative's floorplan and placed design to
+release 1.0's floorplan, whose ports, pins, pin order, outline and placement
+releases 1.1 and 1.2 kept by their frozen checks. It compares these items and
+reports the utilization without the 53% window.
+
+- die and core, and the 3,555 rows
+- the keep-out box (60.426, 67.500 to 134.622, 141.750 um) and its
+  obstructions on M1 to M7
+- the 20 macro places and orientations
+- the 1,919 pins (693 south, 693 north, 390 west, 143 east), their shapes and
+  their order along each side
+- the supply grid (M1 to M9 straps) and the supply pins
+
+Its bad case moves a pin, swaps two pins, shifts the keep-out, moves a macro,
+moves a strap and grows the die, and each edit must fail on its own item. The
+1.x check keeps its 53% window. The supply feed points written from the
+derivative's routed DEF (207 a rail) equal release 1.x's file exactly, so the
+derivative's configuration includes ``signoff/sunward_mru.power.toml``
+unchanged.
+
+Floorplan and placement
+-----------------------
+
+The placement settings were decided from the first trial's placed density,
+congestion and worst paths, and they stay those of the 1.x line, a density of
+0.62 and the ingress fence of 10.8 um along the west edge. The fence holds 678
+registers, where release 1.0 had 1,015, because release 1.2 removed the skid
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0, first trial
+     - release 1.0
+   * - cell density of the west strip (x < 60.4 um)
+     - 15.1%
+     - 12.7%
+   * - tracker registers
+     - 8,575 (3,126 um2)
+     - 6,872 (2,506 um2)
+   * - centroid of the tracker registers
+     - (187.0, 122.0) um
+     - (172.7, 95.2) um
+   * - densest 10 um bin
+     - 67.1%
+     - 66.9%
+   * - global route, edges over the adjusted capacity
+     - 117 edges, 120 tracks
+     - 207 edges, 210 tracks
+
+As in the 1.x line, the placer puts most of the logic beside the macro fields,
+the tracker among it, and not in the west strip. The tracker's registers grow
+by 25% and their centroid moves 14 um east and 27 um north. Every gcell edge
+over the router's adjusted capacity still had free tracks, and M6 was the
+fullest layer at 39.3%. On the second trial, with the admission change, 186
+edges were over by 229 tracks. Detailed routing ended with no violations on
+both.
+
+Timing closure
+--------------
+
+Clocks, modes, budgets, uncertainty, derates and constraints are those of the
+1.x line. The table gives the worst setup at SS with 5% OCV and 3%
+uncertainty, at placement with ideal clocks, scan flops and clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 2.0, first trial
+     - release 1.0, current tools
+   * - placement
+     - -198.5 ps, 125 endpoints
+     - -222.7 ps, 79 endpoints
+   * - clock tree and its repair
+     - +49.8 ps
+     - +39.3 ps
+   * - global route
+     - -10.9 ps, 4 endpoints
+     -
+
+The new worst paths at placement come from the larger select trees.
+
+- ``u_tracker.tag_slot_q`` to ``u_tracker.retire_tag``, the 256-entry AND-OR
+  tree and its wire (-198.5 ps)
+- ``u_csr.window_base_q`` to ``u_tracker.write_region_q``, the window base into
+  the write stage's region copies (-179.2 ps)
+
+Both were met once the clock tree was built and repaired, so no RTL change for
+timing was made, and neither latency changed (8 cycles from ingress to flit, 7 from path
+down to the last flit). The second trial read -27.9 ps in one endpoint after
+global route. Routed, it signed off at +32.4 ps of setup and +9.3 ps of hold.
+
+On the first trial sign-off found one setup miss of 0.2 ps in func at SS, from
+``mesh_rgn_done_number[10]`` into ``u_resync.entry_passed_q[2]``, where the flow
+read +17.9 ps. The port budgets count from the mean clock arrival, and the
+constraints in the database kept the reference register that was at the mean
+when the tree was built. The routed tree arrives 20 ps later. With the project's
+constraints read again on the routed layout, the same path read +0.5 ps
+against +23.6 ps.
+
+The derivative's ECO script, ``flow/eco_d256.tcl``, therefore reads the
+constraints again after each extraction and then the parasitics of each corner
+on its own, because a load set after a SPEF is timed wrongly until the SPEF is
+read again. It repairs setup with 5 ps in hand, because the flow's constraints
+leave the scan enable free and read that input 0.7 ps better than sign-off
+does. The 1.x ECO script is unchanged, so that the 1.x layouts rebuild as they
+were signed off.
+
+Rate
+----
+
+Each line lives 509 cycles from allocation to retirement, at 201 and at 256
+alike, so the full rate at the 480 ns round trip needs 254.5 lines in the
+tracker. The admission test is sampled two cycles ahead of the beat. With the
+1.x admission, HEAD - RETIRE at most DEPTH - 4, the workload run at 256 held
+250.57 lines on average (250 in 48% of cycles, 251 in 49%) and measured
+``line_rate_pct`` 98.40 against the locked bar of 99. Our estimate of 99.3 to
+99.5% had scaled the 1.x occupancy by the depth and ignored the fixed room of
+four lines, which costs the same entries at any depth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - beat 0 admitted while
+     - room
+     - ``line_rate_pct`` at 256
+   * - HEAD - RETIRE <= DEPTH - 4 (1.x line)
+     - four lines
+     - 98.40
+   * - HEAD - RETIRE <= DEPTH - 3
+     - three lines
+     - 98.80
+   * - HEAD - RETIRE <= DEPTH - 2
+     - two lines
+     - overflows the tracker (counterexample at step 518)
+   * - HEAD - FETCH <= DEPTH - 3 (release 2.0)
+     - three lines
+     - 100.00
+
+Release 2.0 takes the occupancy against FETCH, the completion merge's read
+pointer, whose entry retires in the next cycle. At most two other lines are
+allocated between the sample and the admitted line's allocation, and by then
+RETIRE has passed the entry that FETCH named at the sample. A line is
+therefore allocated with at most DEPTH - 1 entries in use, and HEAD - RETIRE
+never exceeds ``TRACKER_DEPTH``. The limit is 253 at 256.
+
+Power
+-----
+
+Power is taken on the workload, which at 256 runs at the full line rate
+instead of 77.75%, so every toggle that follows the lines rises (FD-2). Before
+the layout we estimated it with ``eco/power_estimate_2_0.py`` from release
+1.2's instance power table at TT, which reproduces that release's sign-off
+total of 197.53 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - scale
+     - added (mW)
+   * - macros, internal and switching
+     - rate, 100.00 / 77.75 = 1.2862
+     - +16.59
+   * - clock tree
+     - registers, 15,696 / 14,001 = 1.1211
+     - +0.97
+   * - registers
+     - registers on internal power and leakage, rate on switching
+     - +2.25
+   * - logic
+     - rate on internal and switching, cells (1.1162) on leakage
+     - +2.02
+   * - the specification's 104 mW of the macros
+     - none
+     - 0
+   * - block
+     -
+     - +21.8, 219.35 mW
+
+.. list-table::
+   :header-rows: 1
+
+   * - power at TT on the workload
+     - mW
+   * - release 1.2, sign-off
+     - 197.53
+   * - release 2.0, estimate
+     - 219.35
+   * - release 2.0, first trial, at a 98.40% rate
+     - 204.82
+   * - release 2.0, sign-off
+     - 203.90
+
+The first trial gave 7.3 mW more than release 1.2, not 21.8. The macros'
+internal power was 57.399 mW in release 1.2 and in the first trial alike,
+because the SRAMs' Liberty view is typical only and its power does not follow
+the accesses. The 16.6 mW that the estimate gives the macros therefore does not
+appear. This is an error of our estimate model, which scaled a macro power
+that the views do not tie to the access rate. The measured figure is an
+estimate for the same reason, and real SRAM access power would rise with the
+rate.
+
+Scan
+----
+
+There are 16 chains, each inside one domain, stitched by location as in the
+1.x line. The split follows each domain's flop count, and every added flop is
+a core flop, so the chains are 14 core, one div2 and one div4 chain, against
+13, two and one in release 1.0. The core chains hold 1,019 or 1,020 flops, the
+div2 chain 1,400 and the div4 chain 12, 15,681 in all, and a flush takes 1,464
+shift cycles. Release 1.2's
+chain list and patterns do not apply to release 2.0.
+
+Verification
+------------
+
+The locked bench and reference model run unchanged at 256.
+``eco/bench_2_0.patch`` only adds lines, and it adds one run. All 13 runs pass
+in the simulator and in Verilator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 2.0
+     - release 1.2
+   * - ``line_rate_pct``
+     - 99, unscaled at 256
+     - 100.00
+     - 77.75 (99.02 scaled)
+   * - ``peak_rate_pct``
+     - 99
+     - 100.00
+     - 100
+   * - ``ingress_to_flit_cycles``
+     - 11
+     - 8 (7 in one run)
+     - 8
+   * - ``path_down_to_last_flit_cycles``
+     - 12
+     - 7
+     - 7
+   * - ``ack_to_retire_cycles``
+     - 10 (see Performance)
+     - 7
+     -
+
+The replay and header banks are addressed by G mod 256, so every row is used
+in rotation at any depth. At 256 the newest write lands in the row of the line
+just retired. Safety rests on the rule that line G + 256 is allocated only
+after G has retired, which holds because a line is allocated with at most 255
+entries in use (FD-3). ``full_ring_unaliased``, ``loss_regions``, ``retrain``
+and ``wrap`` cover it at 256.
+
+At 256 the locked full-ring loss run gives lines i and i + 256 the same entry
+and the same region, so it cannot show a mark walker that reads an entry
+before the new line is written there (FD-4). ``+test=full_ring_unaliased``
+restores the test. For each path in turn it fills the ring with acknowledges
+held, loses the path and sends 808 lines (3 x DEPTH + 40), each with a region
+of its own, ``region_at(i % 8, i / 8, low)``. The occupancy must fall to at
+most DEPTH / 8 (9 measured), and the regions streamed on resync must be
+exactly those sent. It passes with seeds 1 to 8 in the simulator and 1 to 6
+in Verilator.
+
+The planted fault ``tests/cases/walker_stale_read`` makes the walkers count a
+line from its allocation cycle, so they read the entry a cycle before it is
+written. The new run fails on it ("region 35337 was marked at cycle 1260 and
+never streamed after it"). Of the locked runs, ``loss_regions`` and
+``registers`` fail on a true stale read, and the others fail on entries never
+written. The sign-off's faults check runs the new run and ``loss_regions`` on
+that copy (``signoff/sunward_mru_d256.bench.toml``).
+
+The occupancy, ingress and side-by-side proofs are run again at 256, since
+each is stated for the configured depth, and each elaborates only at that
+depth. Before the admission change all three passed at 256 by k-induction, and
+their bad cases gave counterexamples at steps 516 to 520 (occupancy and
+ingress) and 3 (side by side). With the admission change the occupancy and
+ingress proofs close by k-induction at step 4 of 10 and the side-by-side proof at
+4, and their bad cases fail at steps 517, 517 and 3.
+
+The sign-off's mutant and coverage checks on the derivative's RTL, with the
+added run as an extra bench, give 30 of 30 mutants and 18 of 20 in control
+logic (one of the other two proved equivalent), 99.8% of lines and 99.7% of
+branches.
