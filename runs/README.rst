@@ -24,6 +24,8 @@ release-1.0 GDS, sign-off   +30.7       0          +3.6       --        0      3
 release-1.1 ECO, sign-off   +30.9       0          +8.1       --        0      30,423
 1.2 trial   ECO, 2 checks   +31.1       0          +7.8       --        --     not run
 release-1.2 ECO, sign-off   +31.1       0          +7.8       --        0      30,192
+d256-01     GDS, sign-off   -0.2        -0.2       +13.9      --        0      31,644
+d256-02     GDS, sign-off   +32.4       0          +9.3       --        0      31,416
 =========== ==============  ==========  =========  =========  ========  =====  ===========
 
 release-1.1 is release-1.0's routed layout after the functional ECO of the resync walker
@@ -35,3 +37,9 @@ figure is shift at FF, at the same completion number register as release-1.0's.
 ``release-1.2.rst``, judged by ``signoff/sunward_mru_eco12.toml``; its ECO report equals
 the second trial layout's, and its hold figure is shift at FF, at the completion number
 register again.
+
+d256-01 and d256-02 are the first layouts of release 2.0, the full-depth derivative, laid
+out afresh from synthesis in release 1.2's outline and judged by
+``signoff/sunward_mru_d256.toml``. Their area is the routed layout's utilization report of
+cells and macros. d256-01 also missed the rate bar (98.40%), which led to the admission
+change that d256-02 carries.
