@@ -101,6 +101,10 @@ ci_layout_tree:
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record
 
+# A whole sign-off of the derivative at 15 jobs ran past the machine's 47 GB,
+# with up to six equivalence and simulation builds of about 7.6 GB at once.
+SIGNOFF_JOBS ?= 8
+
 .PHONY: signoff_all
 
 signoff: signoff_2_0
@@ -119,7 +123,7 @@ signoff_all:
 # releases, for the run records to compare.
 signoff_1_0: layout
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory four_state layout_checks touched_paths touched_paths_bad CHECK_STAGE=6_final \
 	  CHECK_SPEF_SLOW=$(SIGNOFF_OUT)/full/parasitics/SS.spef \
 	  CHECK_SPEF_FAST=$(SIGNOFF_OUT)/full/parasitics/FF.spef || status=1; \
@@ -143,7 +147,7 @@ layout_1_1: layout eco_layout
 
 signoff_1_1: layout_1_1
 	status=0; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF) || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF) || status=1; \
 	$(ECO_COPY_MAKE) -o finish four_state layout_checks touched_paths touched_paths_bad CHECK_STAGE=6_final \
 	  CHECK_SPEF_SLOW=$(ROOT)/$(ECO_SIGNOFF)/parasitics/SS.spef \
 	  CHECK_SPEF_FAST=$(ROOT)/$(ECO_SIGNOFF)/parasitics/FF.spef || status=1; \
@@ -179,7 +183,7 @@ layout_1_2: layout_1_1 eco12_layout
 # with its sign-off parasitics too, for the run record to compare.
 signoff_1_2: layout_1_2
 	status=0; \
-	signoff run $(ECO12_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO12_SIGNOFF) || status=1; \
+	signoff run $(ECO12_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO12_SIGNOFF) || status=1; \
 	$(ECO12_COPY_MAKE) -o finish four_state layout_checks touched_paths touched_paths_bad $(ECO12_TOUCHED) \
 	  CHECK_STAGE=6_final CHECK_SPEF_SLOW=$(ROOT)/$(ECO12_SIGNOFF)/parasitics/SS.spef \
 	  CHECK_SPEF_FAST=$(ROOT)/$(ECO12_SIGNOFF)/parasitics/FF.spef || status=1; \

@@ -39,7 +39,7 @@ layout_2_0: d256_source floorplan
 # against the run's figures.
 signoff_2_0: layout_2_0
 	status=0; \
-	signoff run $(D256_CONFIG) $(SIGNOFF_FLAGS) --out $(D256_SIGNOFF) || status=1; \
+	signoff run $(D256_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(D256_SIGNOFF) || status=1; \
 	$(D256_COPY_MAKE) -o finish four_state layout_checks CHECK_STAGE=6_final \
 	  CHECK_SPEF_SLOW=$(ROOT)/$(D256_SIGNOFF)/parasitics/SS.spef \
 	  CHECK_SPEF_FAST=$(ROOT)/$(D256_SIGNOFF)/parasitics/FF.spef || status=1; \
