@@ -31,7 +31,8 @@ Release 1.2, the recovery ECO on release 1.1 described below, is signed off
 by its own configuration in the clean ``make signoff`` of
 ``runs/release-1.2.rst``, which judged releases 1.0 and 1.1 again with the
 same figures. Release 2.0, the full-depth derivative described below, is laid
-out afresh and is not yet signed off.
+out afresh and signed off by its own configuration in the clean ``make
+signoff`` of ``runs/release-2.0.rst``.
 
 
 Release 1.1

@@ -2323,5 +2323,8 @@ ingress proofs close by k-induction at step 4 of 10 and the side-by-side proof a
 
 The sign-off's mutant and coverage checks on the derivative's RTL, with the
 added run as an extra bench, give 30 of 30 mutants and 18 of 20 in control
-logic (one of the other two proved equivalent), 99.8% of lines and 99.7% of
-branches.
+logic, 99.8% of lines and 99.7% of branches. The two control survivors are
+101 (``walk_live[1]`` stuck at 0 as the condition of the dirty log's fetched
+flag, release 1.2's survivor too) and 103 (the walker queue's count compare
+stuck at 1). Neither has a better test yet, and both stay listed; a further
+drawn mutant was proved equivalent.

@@ -26,6 +26,7 @@ release-1.1 ECO, sign-off   +30.9       0          +8.1       --        0      3
 release-1.2 ECO, sign-off   +31.1       0          +7.8       --        0      30,192
 d256-01     GDS, sign-off   -0.2        -0.2       +13.9      --        0      31,644
 d256-02     GDS, sign-off   +32.4       0          +9.3       --        0      31,416
+release-2.0 GDS, sign-off   +32.4       0          +9.3       --        0      31,416
 =========== ==============  ==========  =========  =========  ========  =====  ===========
 
 release-1.1 is release-1.0's routed layout after the functional ECO of the resync walker
@@ -43,3 +44,6 @@ out afresh from synthesis in release 1.2's outline and judged by
 ``signoff/sunward_mru_d256.toml``. Their area is the routed layout's utilization report of
 cells and macros. d256-01 also missed the rate bar (98.40%), which led to the admission
 change that d256-02 carries.
+
+release-2.0 is the clean run of ``release-2.0.rst``, whose layout equals d256-02's byte
+for byte.

@@ -51,7 +51,7 @@ Every check but the record passed; the record needs the clean run's ``--record``
 +32.4 ps in func at SS (``pb_flit_ready`` into ``u_egress_b.flit_data[396]``) and hold +9.3
 ps in shift at SS (``scan_in[3]`` into ``u_sideband_b.core_closed_q``). The drop is 1.09% on
 VDD and 1.14% on VSS, the power 203.9 mW. Mutants caught 30 of 30 and 18 of 20 in control
-logic, coverage 99.8% of lines and 99.7% of branches.
+logic (survivors 101 and 103), coverage 99.8% of lines and 99.7% of branches.
 
 Own checks on the sign-off's parasitics
 ---------------------------------------

@@ -29,7 +29,7 @@ buildable and signed off from this checkout. No pending row is open, since neith
 
 | release | state | commit | run record | change |
 |---|---|---|---|---|
-| 2.0 | in progress | `TBD-2.0` | `TBD-2.0` | `TRACKER_DEPTH` 256, laid out afresh from synthesis |
+| 2.0 | signed off | `5ae7dfe` | `runs/release-2.0.rst` | `TRACKER_DEPTH` 256 and the admission change, laid out afresh from synthesis |
 | 1.2 | signed off | `da1e4c9` | `runs/release-1.2.rst` | functional ECO of the ingress on release 1.1 (RR-1 to RR-5) |
 | 1.1 | signed off | `a792edb` | `runs/release-1.1.rst` | functional ECO of the resync walker on release 1.0 (RS-1, RS-2) |
 | 1.0 | signed off | `e08b0f2` | `runs/release-1.0.rst` | laid out from the frozen RTL |
@@ -78,7 +78,7 @@ flat timing.
 ## Building each release
 
 - `make signoff` builds release 2.0 and signs it off (`layout_2_0`, then `signoff_2_0`). Its
-  figures are from commit TBD.
+  figures are from the clean run at `c00856a`, released as `5ae7dfe`.
 - `make signoff_1_2`, `make signoff_1_1` and `make signoff_1_0` build and sign off each 1.x
   release. Release 1.2's figures are from the clean run at `f97baf9`, released as `da1e4c9`,
   and those of releases 1.0 and 1.1 from the clean run at `a792edb`.
