@@ -172,8 +172,9 @@ Time
 - ``make signoff`` from an empty build folder: 3,752 s, of which about 20 min to the views and
   floorplan checks.
 - ``--release``: 1,738 s.
-- CI (``.ci/run``) on a clean clone with an empty HOME: 616 s at ``d5f0a66``, whose
-  sources differ from the release only in the sign-off's job count, beside a views check.
+- CI (``.ci/run``) on a clean clone with an empty HOME and no other environment than
+  PATH: 579 s at ``c84fba0`` (the release with its record), alone on the machine, and 616 s
+  earlier at ``d5f0a66`` beside a views check.
 
 What failed or went unchecked
 -----------------------------

@@ -100,7 +100,9 @@ the boundary constraints, Liberty models and scan chains differ as the layout do
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on a clean checkout. It makes the patched
+The test command is `make ci`, which `.ci/run` calls on a clean checkout. It passed on a clean clone
+with an empty HOME and no other environment than PATH in 579 s at `c84fba0`, alone on the
+machine, against the 20 minutes aimed at. It makes the patched
 copies first and then runs three parts side by side:
 
 - release 1.0's lock, design, bench, coverage and mutant checks,
