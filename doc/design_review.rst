@@ -413,7 +413,7 @@ afterwards by the bench's workload run at 256, not by the review.
        204.82 mW at a 98.40% rate, with the macros' internal power at
        57.399 mW as in release 1.2, because their typical-only Liberty power
        does not follow the accesses. The macro share of the estimate is an
-       error of our estimate model.
+       error of the estimate model.
      - the estimate in the specification (219.35 mW) against the sign-off's
        power, 203.9 mW
    * - FD-3

@@ -122,8 +122,8 @@ frozen gives 54,313 cells, 14,340 of them registers, and 20 macros at that
 depth (synthesis of release-1.0; the sign-off counts 54,293). The review fixes and the
 pipelining for the routed paths added the difference: registered copies of
 the unit resets, the log bank inputs taken from flops a cycle ahead, and the
-extra stages in the tracker, resync walker and mark walker. We keep the depth,
-since the count is an estimate, and neither pad nor cut the design to meet it.
+extra stages in the tracker, resync walker and mark walker. The depth stays,
+since the count is an estimate, and the design is neither padded nor cut to meet it.
 Release 2.0 sets the depth to 256 (see Release 2.0 full-depth derivative).
 
 .. list-table::
@@ -699,7 +699,7 @@ M7, power straps included.
 Outline
 -------
 
-The outline depends on the cell area of the first synthesis. We derive it here
+The outline depends on the cell area of the first synthesis. It is derived here
 with the plan's estimate of 8,400 um2 of cells (about 15,400 flops and 33,000
 other instances) and take the core as the whole outline. The floorplan script
 applies the same rules to the real area, and the run record gives the final
@@ -906,13 +906,13 @@ The drop limit at TT is 2% of 0.7 V, 14 mV per rail. The specification's
 figure for the macros is 7 mW for each 256x128 and 4 mW for each 256x64 macro,
 104 mW in all. The sign-off adds these to the macros' own Liberty power (about
 3 mW each), so it counts 165 mW in the macros and 198 mW in the block
-(route-03 and route-04). We keep that stricter figure for the grid. The
+(route-03 and route-04). That stricter figure is kept for the grid. The
 densest loads are the log bank pairs (7.0 mW on 702 um2, 10 W/mm2) and the
 replay columns (10.1 mW on 1,404 um2, 7.2 W/mm2); the logic takes about
 0.9 W/mm2 and the block 3.2 W/mm2 on average. A feed point serves 900 um2,
 so it carries 4.2 mA on average and 12.9 mA over a log bank pair.
 
-We budget the 14 mV at the worst point of either rail as below, and the widths
+The 14 mV at the worst point of either rail is budgeted as below, and the widths
 and pitches follow from it.
 
 .. list-table::
@@ -987,7 +987,7 @@ Scan
 ====
 
 There are 16 scan chains, and each stays inside one domain. No chain then
-crosses between trees, and no lockup latches are needed. With about 15,400 flops we plan
+crosses between trees, and no lockup latches are needed. With about 15,400 flops the plan has
 13 core chains, two div2 chains and one div4 chain, about 1,070 flops in the
 longest. The scan script sets the split from the real flop counts. Mux-D scan
 flops replace the plain flops after the floorplan, and chains are stitched by
@@ -1001,7 +1001,7 @@ Performance
 Throughput
 ----------
 
-We count the 480 ns round trip as the tracker sees it, from the allocation of an
+The 480 ns round trip is counted as the tracker sees it, from the allocation of an
 entry to its retirement, which is 480 / 0.9398 = 511 core cycles (DR-11). An
 entry held for 511 cycles at one line every two cycles needs 255.5 entries, so
 256 entries sustain the full rate, and a smaller depth scales the rate by
@@ -1014,7 +1014,7 @@ presents the cumulative acknowledge for a flit at the last div2 edge within
 494 cycles later. An entry then lives its allocation-to-flit time (5 cycles, 6
 with a slot wait), those 494 cycles and its acknowledge-to-retire time. That
 time counts from the div2 edge that samples the acknowledge to the edge at which
-the line's tag appears on ``mesh_cpl_tag``, and we hold it to at most 10 cycles,
+the line's tag appears on ``mesh_cpl_tag``, and it is held to at most 10 cycles,
 so the entry lives at most 510 cycles and 256 entries keep the full rate. With a
 short round trip the datapath alone must sustain the full rate.
 
@@ -1022,7 +1022,7 @@ Ingress to flit
 ---------------
 
 The flit reaches both path pins at edge 7 of the latency table, or at edge 8
-when the write waits one slot. We count from the edge that accepts beat 0 to
+when the write waits one slot. The latency is counted from the edge that accepts beat 0 to
 the div2 edge at which the line's flit is valid at both paths' pins, with
 ``ready`` high. That leaves three cycles against the specification's 11.
 
@@ -1035,7 +1035,7 @@ path state changes by cycle 2 at the latest. Reads stop at once, and flit
 ``valid`` falls at the first div2 edge that sees the new state, by cycle 4. A
 message that reaches the pins just after a div4 edge waits up to four core
 cycles for the edge that accepts it, and the neighbour's 1,690 ps budget leaves
-(3,759.2 - 1,690) / 939.8 = 2.2 cycles of that wait. We count from the first
+(3,759.2 - 1,690) / 939.8 = 2.2 cycles of that wait. The count runs from the first
 core edge at which the message is valid at the sideband pins to the div2 edge at
 which that path's flit ``valid`` falls, with ``ready`` held low. That is at most
 8 cycles against the specification's 12 (DR-6).
@@ -1071,7 +1071,7 @@ As an example, ``pa_flit_data`` must reach its pin within
 Protocol model
 ==============
 
-We check the replay, acknowledge, retrain, loss and resync protocol with two
+The replay, acknowledge, retrain, loss and resync protocol is checked with two
 Murphi models, ``model/murphi/messages.m`` and ``model/murphi/pipeline.m``.
 ``make model`` translates each with Rumur for two threads, compiles the
 verifier with ``gcc -O2 -mcx16`` and runs it with a limit of fifteen minutes. A
@@ -1908,8 +1908,8 @@ RTL at depth 256
 ----------------
 
 The index width stays 8 bits, so 256 is the first depth in the range that no
-longer fits in a ring index. We read every use of the depth in the patched
-copy, and every register whose range must reach the ring size. Most constants
+longer fits in a ring index. Every use of the depth in the patched copy was
+read, and every register whose range must reach the ring size. Most constants
 that hold the depth are integers or 16-bit values. These needed a closer
 look.
 
@@ -1954,7 +1954,7 @@ change, and no RTL change was made for timing.
 Size
 ----
 
-We estimated the derivative from the first synthesis at 256, which gave
+The derivative was estimated from the first synthesis at 256, which gave
 55,773 instances against 48,974 at 201. Synthesis of the patched copy gives
 this.
 
@@ -2155,7 +2155,7 @@ alike, so the full rate at the 480 ns round trip needs 254.5 lines in the
 tracker. The admission test is sampled two cycles ahead of the beat. With the
 1.x admission, HEAD - RETIRE at most DEPTH - 4, the workload run at 256 held
 250.57 lines on average (250 in 48% of cycles, 251 in 49%) and measured
-``line_rate_pct`` 98.40 against the locked bar of 99. Our estimate of 99.3 to
+``line_rate_pct`` 98.40 against the locked bar of 99. The plan's estimate of 99.3 to
 99.5% had scaled the 1.x occupancy by the depth and ignored the fixed room of
 four lines, which costs the same entries at any depth.
 
@@ -2190,7 +2190,7 @@ Power
 
 Power is taken on the workload, which at 256 runs at the full line rate
 instead of 77.75%, so every toggle that follows the lines rises (FD-2). Before
-the layout we estimated it with ``eco/power_estimate_2_0.py`` from release
+the layout it was estimated with ``eco/power_estimate_2_0.py`` from release
 1.2's instance power table at TT, which reproduces that release's sign-off
 total of 197.53 mW.
 
@@ -2237,7 +2237,7 @@ The first trial gave 7.3 mW more than release 1.2, not 21.8. The macros'
 internal power was 57.399 mW in release 1.2 and in the first trial alike,
 because the SRAMs' Liberty view is typical only and its power does not follow
 the accesses. The 16.6 mW that the estimate gives the macros therefore does not
-appear. This is an error of our estimate model, which scaled a macro power
+appear. This is an error of the estimate model, which scaled a macro power
 that the views do not tie to the access rate. The measured figure is an
 estimate for the same reason, and real SRAM access power would rise with the
 rate.

@@ -29,7 +29,7 @@ against release 1.0's floorplan and reported 54.77% at the floorplan (53.00% for
 1.0 by the same formula). The placement kept release 1.2's density of 0.62 and the ingress
 fence, which now holds 678 registers (release 1.0: 1,015, with the skid register).
 
-We read the placement against release 1.0's, both placed with today's tools
+The placement was read against release 1.0's, both placed with today's tools
 (``3_place.def``, cells by their registers' unit names)::
 
     release 1.0: west strip (x < 60.4): cells 1525.2 um2 in 11974.5 um2 of rows, density 12.7%

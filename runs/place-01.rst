@@ -91,7 +91,7 @@ apart.
 Scan outputs and the synchronizers
 ----------------------------------
 
-The first placement passed our own check, but the early sign-off run on its DEF found the D
+The first placement passed the project's own check, but the early sign-off run on its DEF found the D
 inputs of the three reset synchronizers' first stages unconstrained. The netlist ties them low
 on the same net as ``scan_out``, and the stitch step removed the tie cell when it took the
 port off that net, so the inputs floated. The stitch step now removes a tie cell only when the

@@ -10,7 +10,7 @@ Where the drop was
 ------------------
 
 The sign-off's drop files of route-03 give the voltage of every cell and macro pin. To
-split the drop by level we ran ``scripts/ir_layers.tcl`` on route-03's database with the
+split the drop by level, ``scripts/ir_layers.tcl`` was run on route-03's database with the
 sign-off's instance power and feed points, first as it is (26.3 mV and 19.1 mV, as the
 sign-off found), then with the grid made ideal from the top down, one level at a time.
 The drop each step removes is that level's share at the worst pin of each rail:
