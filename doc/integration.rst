@@ -135,8 +135,9 @@ team it changes this.
   release 1.2 sustains 201/256 of it (77.75%). The latencies stay 8 cycles
   from first beat to flit and 7 from a path-down message to the last flit.
 - Function. Beat 0 is admitted while HEAD - FETCH is at most 253, and
-  OCCUPANCY reads 0 to 256 where it read 0 to 201 (the ports and registers
-  document, section Mesh write). No other behaviour at the ports changes.
+  OCCUPANCY reads 0 to 256 where it read 0 to 201, and it holds 256 while
+  completions stop with the tracker full, where release 1.2 holds 200 (the
+  ports and registers document, section Mesh write). No other behaviour at the ports changes.
 - Timing and power models. Placement and clock tree are new, so every
   Liberty arc is the derivative's own, and the mean clock arrival that the
   resolved constraints add to the core budgets is 277.3 ps at SS (262 ps on

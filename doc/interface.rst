@@ -338,6 +338,16 @@ every release a line is allocated with at most ``TRACKER_DEPTH`` - 1 entries
 in use, so HEAD - RETIRE never exceeds ``TRACKER_DEPTH``. The rate is measured
 as the specification's section Performance gives it.
 
+OCCUPANCY (register 0x14) reads HEAD - RETIRE in nine bits. It reads 0 after
+a core reset and whenever every accepted line has retired. Its top is reached
+when completions stop while lines keep arriving, for example with both paths
+holding their acknowledges. Release 2.0 then admits lines until the tracker
+holds 256 of them, and OCCUPANCY reads 256 for as long as no line retires.
+Releases 1.0 to 1.2 stop at 200 in the same case, because their admission
+keeps its room against RETIRE. The bench run ``occupancy_top`` reads the
+register throughout such a fill and compares the top with the lines accepted
+and not completed.
+
 The second beat of a line is always accepted, in the cycle after the first at
 the earliest, unless a core reset comes. A line that has been accepted
 therefore never waits for a tracker entry or for a path that comes up, and its
@@ -515,7 +525,7 @@ Registers
      - OCCUPANCY
      - RO
      - 0
-     - [8:0] HEAD - RETIRE, at most ``TRACKER_DEPTH`` (see Mesh write)
+     - [8:0] HEAD - RETIRE, 0 to ``TRACKER_DEPTH`` (see Mesh write)
    * - 0x18
      - PATH_A
      - RO

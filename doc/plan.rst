@@ -1484,6 +1484,15 @@ with seed 1.
      - The same check. The backlog walk reads an entry per cycle while the
        bank takes at most one mark every other cycle, so the queue fills and a
        lost head leaves its region unmarked.
+   * - 103 of release 2.0's draw, the count compare of a mark queue's head
+       slot stuck at 1 (``queue_count_q[path] == 3'(slot)``, slot 0)
+     - ``mark_queue_backlog`` (release 2.0.1)
+     - Each path in turn is lost with a full ring whose 296 lines have regions
+       of their own, all in one log bank and each in a word of its own. The
+       bank takes a mark every other cycle while the walker reads an entry
+       every cycle, so a region arrives from the tracker while the oldest one
+       waits. The regions streamed on resync must be exactly those sent, and
+       a region lost from the queue fails the run.
    * - the released flag of table entry 4 stuck at 1
      - ``resync``
      - With completions held, a copy's done leaves its hold point one line

@@ -8,7 +8,8 @@
 D256_DIR      = build/d256
 D256_SOURCE   = $(D256_DIR)/src
 D256_RUN      = $(ROOT)/$(D256_DIR)/run
-D256_PATCHES  = $(ECO12_PATCHES) eco/rtl_2_0_depth.patch eco/rtl_2_0_admission.patch eco/bench_2_0.patch
+D256_PATCHES  = $(ECO12_PATCHES) eco/rtl_2_0_depth.patch eco/rtl_2_0_admission.patch eco/bench_2_0.patch \
+                eco/bench_2_0_1.patch
 D256_DESIGN   = $(D256_SOURCE).json
 D256_VARIANT  = d256
 D256_CONFIG   = signoff/sunward_mru_d256.toml
@@ -65,3 +66,42 @@ d256_ci: d256_source
 
 picture_2_0:
 	convert $(PNR_WORK)/reports/asap7/sunward_mru/$(D256_VARIANT)/final.png -resize 900x -colors 64 runs/release-2.0.png
+
+# RELEASE 2.0.1 RUNS
+# The runs that eco/bench_2_0_1.patch adds, in the simulator on the copy, and
+# each planted fault in a copy of its own, where the run must fail with its
+# message. The sign-off runs them too, as an extra bench and as faults.
+D256_NEW_RUNS   = full_ring_unaliased mark_queue_backlog occupancy_top
+D256_FAULT_DIR  = $(D256_DIR)/faults
+D256_FAULTS     = mark_queue_overwrite_a:mark_queue_backlog mark_queue_overwrite_b:mark_queue_backlog \
+                  occupancy_field_narrow:occupancy_top walker_stale_read:full_ring_unaliased
+
+.PHONY: bench_2_0_1 bench_2_0_1_bad bench_2_0_1_on_1_2
+
+bench_2_0_1: d256_source
+	@$(MAKE) --no-print-directory -C $(D256_SOURCE) bench BENCH_RUNS="$(D256_NEW_RUNS)"
+
+bench_2_0_1_bad: d256_source
+	@failed=0; \
+	for fault in $(D256_FAULTS); do \
+	  name=$${fault%%:*}; run=$${fault##*:}; copy=$(D256_FAULT_DIR)/$$name; \
+	  rm -rf $$copy && mkdir -p $$copy && \
+	  tar -C $(D256_SOURCE) --exclude=./build -cf - . | tar -C $$copy -xf - && \
+	  patch -s -p4 -d $$copy < tests/cases/$$name/rtl.patch && \
+	  $(MAKE) --no-print-directory -C $$copy bench BENCH_RUNS=$$run > $$copy/bench.log 2>&1; \
+	  if grep -q "^$$run FAIL" $$copy/bench.log; then \
+	    echo "$$name: $$run fails, as it must: $$(grep -m1 -o 'BENCH FAIL.*' $$copy/bench.log)"; \
+	  else \
+	    echo "$$name: $$run did not fail"; tail -3 $$copy/bench.log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# The same runs once on release 1.2's patched copy, with release 2.0's bench
+# patch under them, for the record. Nothing judges the verdicts.
+BENCH_1_2_COPY = $(ECO12_DIR)/bench_2_0_1
+
+bench_2_0_1_on_1_2:
+	@$(MAKE) --no-print-directory eco_source ECO_SOURCE=$(BENCH_1_2_COPY)/src ECO_RUN=$(ROOT)/$(BENCH_1_2_COPY)/run \
+	  ECO_PATCHES="$(ECO12_PATCHES) eco/bench_2_0.patch eco/bench_2_0_1.patch"
+	-@$(MAKE) --no-print-directory -C $(BENCH_1_2_COPY)/src bench BENCH_RUNS="$(D256_NEW_RUNS)"

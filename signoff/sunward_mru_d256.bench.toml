@@ -29,3 +29,35 @@ says = "full_ring_unaliased FAIL"
 name = "walker_stale_read_locked"
 patch = "tests/cases/walker_stale_read/rtl.patch"
 fails = "bench:run/test=loss_regions"
+
+# RELEASE 2.0.1 RUNS
+# eco/bench_2_0_1.patch adds two runs to the copy, after release 2.0's patch.
+# mark_queue_backlog answers control mutant 103 of release 2.0's draw, which no
+# run reached at 256 entries: the locked loss run repeats regions at i and
+# i + 256, so a region lost from a mark queue was marked again by its twin.
+# occupancy_top holds the tracker at 256 lines and reads OCCUPANCY there.
+[[extra_bench]]
+top = "sunward_mru_tb"
+files = ["build/d256/src/model/mru_ref_model.sv", "build/d256/src/tb/mru_remote_model.sv",
+         "build/d256/src/tb/sunward_mru_tb.sv"]
+plusargs = ["+test=mark_queue_backlog", "+test=occupancy_top"]
+
+# Mutant 103 planted on each walker in turn.
+[[fault]]
+name = "mark_queue_overwrite_a"
+patch = "tests/cases/mark_queue_overwrite_a/rtl.patch"
+command = "make --no-print-directory -C build/d256/src bench BENCH_RUNS=mark_queue_backlog"
+says = "mark_queue_backlog FAIL"
+
+[[fault]]
+name = "mark_queue_overwrite_b"
+patch = "tests/cases/mark_queue_overwrite_b/rtl.patch"
+command = "make --no-print-directory -C build/d256/src bench BENCH_RUNS=mark_queue_backlog"
+says = "mark_queue_backlog FAIL"
+
+# An OCCUPANCY field of 8 bits reads 0 with the tracker full.
+[[fault]]
+name = "occupancy_field_narrow"
+patch = "tests/cases/occupancy_field_narrow/rtl.patch"
+command = "make --no-print-directory -C build/d256/src bench BENCH_RUNS=occupancy_top"
+says = "occupancy_top FAIL"
