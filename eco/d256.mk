@@ -105,3 +105,29 @@ bench_2_0_1_on_1_2:
 	@$(MAKE) --no-print-directory eco_source ECO_SOURCE=$(BENCH_1_2_COPY)/src ECO_RUN=$(ROOT)/$(BENCH_1_2_COPY)/run \
 	  ECO_PATCHES="$(ECO12_PATCHES) eco/bench_2_0.patch eco/bench_2_0_1.patch"
 	-@$(MAKE) --no-print-directory -C $(BENCH_1_2_COPY)/src bench BENCH_RUNS="$(D256_NEW_RUNS)"
+
+# SAME LAYOUT AS RELEASE 2.0
+# Release 2.0.1 changes no RTL, constraint or layout. Its synthesis netlist and
+# routed DEF must equal release 2.0's byte for byte, and its GDS too apart from
+# the write times in the stream's headers. RELEASE_2_0_BUILD is the build
+# folder of release 2.0's clean run; without it the comparison fails.
+RELEASE_2_0_BUILD ?=
+D256_FILES = d256/run/synth/sunward_mru.v flow/results/asap7/sunward_mru/d256/6_final.def
+D256_GDS   = flow/results/asap7/sunward_mru/d256/6_final.gds
+
+.PHONY: compare_2_0
+
+compare_2_0:
+	@test -n "$(RELEASE_2_0_BUILD)" || { echo "compare_2_0: RELEASE_2_0_BUILD is not set"; exit 1; }
+	@for file in $(D256_FILES); do \
+	  sha256sum $(RELEASE_2_0_BUILD)/$$file build/$$file || exit 1; \
+	  cmp $(RELEASE_2_0_BUILD)/$$file build/$$file && echo "identical: $$file" || exit 1; \
+	done
+	@python3 eco/gds_compare.py $(RELEASE_2_0_BUILD)/$(D256_GDS) build/$(D256_GDS)
+	@python3 eco/gds_bad_case.py build/$(D256_GDS) $(D256_DIR)/moved.gds
+	@if python3 eco/gds_compare.py $(RELEASE_2_0_BUILD)/$(D256_GDS) $(D256_DIR)/moved.gds > $(D256_DIR)/moved.txt; then \
+	  echo "compare_2_0: a moved coordinate passed"; exit 1; \
+	else \
+	  tail -1 $(D256_DIR)/moved.txt; echo "compare_2_0: a moved coordinate fails, as it must"; \
+	fi
+	@rm -f $(D256_DIR)/moved.gds $(D256_DIR)/moved.txt
