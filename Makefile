@@ -69,6 +69,7 @@ ci_function:
 
 ci_release:
 	$(MAKE) --no-print-directory -j1 d256_ci eco12_ci
+	$(MAKE) --no-print-directory -j1 bench_2_0_1 bench_2_0_1_bad
 	$(MAKE) --no-print-directory -j1 occupancy_proof_2_0 occupancy_proof_2_0_bad ingress_proof_2_0 \
 	  ingress_proof_2_0_bad recovery_proof_2_0 recovery_proof_2_0_bad
 	$(MAKE) --no-print-directory -j1 ingress_full_proof ingress_full_proof_bad ingress_full_proof_1_2 \
