@@ -1073,13 +1073,17 @@ Protocol model
 
 The replay, acknowledge, retrain, loss and resync protocol is checked with two
 Murphi models, ``model/murphi/messages.m`` and ``model/murphi/pipeline.m``.
-``make model`` translates each with Rumur for two threads, compiles the
-verifier with ``gcc -O2 -mcx16`` and runs it with a limit of fifteen minutes. A
-model passes only when the checker reports "No error found". A field that holds
-no value in a state (a freed tracker entry, the pointers of a path that is down,
-an empty resync entry, a stage or register that holds no line) is undefined.
-States that differ only in dead values are then stored once, and a read of such
-a field is an error.
+The pipeline model is checked twice, with the admission of the 1.x line and
+with that of release 2.0. The constant ``RELEASE`` selects the admission and
+the sizes that go with it, and ``make model`` writes the release 2.0 copy
+(``RELEASE`` 2) into ``build/model/run``. ``make model`` translates each model
+with Rumur for two threads, compiles the verifier with ``gcc -O2 -mcx16`` and
+runs it with a limit of fifteen minutes. A model passes only when the checker
+reports "No error found", and ``make model`` fails if any model fails. A field
+that holds no value in a state (a freed tracker entry, the pointers of a path
+that is down, an empty resync entry, a stage or register that holds no line)
+is undefined. States that differ only in dead values are then stored once, and
+a read of such a field is an error.
 
 Both models follow the RTL of commit 3f06022, the RTL freeze, with the
 fixed behaviour of three cases of the review of the changed architecture:
@@ -1099,7 +1103,9 @@ that it is not copying, which covers a second done and a done for a region
 that waits at the offer. A repeated done before the release restarts the
 wait, and one after it finds no entry. The model has no cycle timing, so the
 done one cycle before the release that release 1.0 lost (RS-1) is the bench's
-alone.
+alone. The release 2.0 run of the pipeline model follows the admission of
+release 2.0 (``eco/rtl_2_0_admission.patch``), described under "Release 2.0
+admission" below.
 
 .. list-table::
    :header-rows: 1
@@ -1114,25 +1120,33 @@ alone.
        entry, 2 faults and 1 repeated done per round
      - 14,205,540
      - 79,962,170
-     - 291 s
-   * - pipeline
+     - 207 s
+   * - pipeline, 1.x admission
      - 2 lines in the ring, 1 line written, 8 sequence numbers, 2 regions in
        one log word, 1 resync entry, 2 faults, 1 LOG_CLEAR
      - 3,989,173
      - 7,212,905
-     - 216 s
+     - 217 s
+   * - pipeline, release 2.0 admission
+     - 3 lines in the ring, 4 lines written, 12 sequence numbers, 2 regions in
+       one log word, 1 resync entry, no fault, no LOG_CLEAR
+     - 3,055,125
+     - 4,842,792
+     - 176 s
 
-The figures are from ``make model`` with Rumur v2025.02.02 on two threads. The
-message model's are from its release 1.1 form, run while a layout used eight
-of the machine's cores. Before the offer, the copy and the repeated done were
-modelled apart, it took 6,662,521 states and 88 s.
+The figures are from one ``make model`` with Rumur v2025.02.02 on two
+threads, on a machine shared with other jobs. The 1.x run gives the same
+states and rules as before the release 2.0 setting was added, so the setting
+leaves that model unchanged. Before the offer, the copy and the repeated done
+of the message model were modelled apart, it took 6,662,521 states and 88 s.
 Two lines in the ring let a backlog meet a new line in the message model, and
 two regions let a mark meet the copy of another region. One log word puts both
 mark walkers, the scan and the resync clear on one bank. Two faults let a
 retrain meet a loss and let both paths be lost, and one resync entry is enough
-for a mark to meet its region's copy.
+for a mark to meet its region's copy. The sequence size is four times the
+depth, so a signed difference keeps its sign over twice the ring.
 
-Before the models, ``make model`` runs five bad cases from ``tests/cases``.
+Before the models, ``make model`` runs six bad cases from ``tests/cases``.
 Each patches one model and must make the checker report the error that the case
 names.
 
@@ -1159,6 +1173,9 @@ names.
      - a done counts for an entry whose region waits at the offer, as in
        release 1.0 (RS-2)
      - replicas agree or region dirty
+   * - ``model_admission_room_two``
+     - release 2.0's admission with room for two lines
+     - admitted line meets a full tracker
 
 Message model
 -------------
@@ -1192,9 +1209,11 @@ The pipeline model steps one core cycle at a time through the four phases of
 the slot schedule. Every register below is loaded from the values of the cycle
 before, as at a clock edge.
 
-- Ingress and sequencer: the beat-0 admission with its two registered stall
-  flags, the line waiting for allocation, HEAD with its own ring index, the
-  two distribution stages and the emptiness flag that the egress registers.
+- Ingress and sequencer: the beat-0 admission flag and ``mesh_wr_ready``
+  registered from it, with the occupancy term of release 2.0 and the stall
+  terms of both releases, the line waiting for allocation, HEAD with its own
+  ring index, the two distribution stages and the emptiness flag that the
+  egress registers.
 - Tracker: entries written a cycle after their allocation, the retire port
   with its own pointer, and each walker's three-cycle read (index, group
   register, port register) into its mark queue.
@@ -1223,7 +1242,7 @@ before, as at a clock edge.
   chosen a cycle ahead with its clear request.
 
 The model starts with both paths live, the ring empty and region 0 still dirty
-from the reset sweep. The region of the line, the acknowledges of both paths,
+from the reset sweep. The region of each line, the acknowledges of both paths,
 the faults, the copy engine's done and the LOG_CLEAR command are chosen freely.
 
 - Ownership. The completion merge and both walkers find in the tracker the line
@@ -1242,6 +1261,80 @@ the faults, the copy engine's done and the LOG_CLEAR command are chosen freely.
   environment (flits taken, acknowledges sent, links restored, copies done, no
   new lines, faults or sweeps) brings the block to idle within 300 cycles.
 
+Release 2.0 admission
+---------------------
+
+With ``RELEASE`` 2 the ingress compares HEAD - FETCH with DEPTH - ADMIT_ROOM,
+with room for three lines. FETCH is the completion merge's read pointer
+(``read_seq_q``), which is one past RETIRE while a fetched entry is on the
+tracker port. The result is registered into ``admit_q`` and from there into
+``mesh_wr_ready``, beat 1 always follows its beat 0, and the sequencer takes
+every line that it is offered. The model asserts that such a line finds a free
+entry ("admitted line meets a full tracker"), and the ownership invariant holds
+HEAD - RETIRE at or below DEPTH in every state. For a line sampled in cycle s
+the RTL and the model have this timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - s
+     - HEAD - FETCH compared with DEPTH - 3
+   * - s + 1
+     - ``admit_q`` set
+   * - s + 2
+     - ``mesh_wr_ready`` high, beat 0 taken
+   * - s + 3
+     - beat 1 taken
+   * - s + 4
+     - line allocated, HEAD steps in the next cycle
+
+A fetch in cycle c moves FETCH in c + 1 and RETIRE in c + 2. Every line
+passes the input register as two beats, so lines are allocated at most every
+second cycle, and at most two other lines are allocated in cycles s to s + 3.
+RETIRE in cycle s + 1 equals FETCH in cycle s and never moves back. The
+admitted line therefore finds HEAD - RETIRE at most DEPTH - ADMIT_ROOM + 2,
+which is DEPTH - 1 with room for three lines and DEPTH with room for two. The
+limit at 256 is 253.
+
+The release 2.0 run is at depth 3 and writes four lines, one more than the ring
+holds. The one-line runs of the 1.x model cannot fill the tracker, and depth 3
+is the smallest at which room for three lines admits a line at all. DEPTH
+enters the bound only through the threshold DEPTH - ADMIT_ROOM. The two facts
+under it, at most two other lines between the sample and the allocation and
+RETIRE at the allocation at or past FETCH at the sample, are set by the
+registers of the ingress and the completion merge, and no register of either
+depends on the depth. The worst case, a sample at the threshold with two lines
+still to be allocated and no fetch before the allocation, is reached at every
+depth of ADMIT_ROOM or more. Lines written back to back into an empty tracker
+with no acknowledge reach it, because from line 2 on, line n (counted from 0)
+is sampled while HEAD counts n - 2 lines. Lines 0 to DEPTH - ADMIT_ROOM + 2 are
+then admitted, which is DEPTH lines with room for three and DEPTH + 1 with room
+for two. At
+depth 3 the fourth line is the first that must wait for a retirement, as line
+256 is at depth 256, and the run checks that it does.
+
+The small depth leaves two kinds of state unreached. At the threshold of depth
+3, HEAD - FETCH is 0, so every allocated line has been fetched and no fetch
+can fall between the sample and the allocation. At 256 up to 253 lines can be
+unfetched at the threshold and some of them fetched in that window. Three
+lines also cover only six cycles at the full rate, against about 15 cycles from
+allocation to fetch of a line whose acknowledges return at once, so the ring
+cannot stay nearly full while lines retire at the full rate. In both cases a
+fetch only moves RETIRE forward, which lowers the count that the admitted line
+finds, and the occupancy proof at 256 covers these states with the fetch left
+free (see "Verification" under the release 2.0 derivative).
+
+The bad case ``model_admission_room_two`` sets room for two lines and fails
+after 2,019 states in under a second. Its trace writes lines 0 to 3 back to
+back from the start state with no acknowledge, beat 0 in cycles 0, 2, 4 and 6.
+Line 3 is admitted on the sample of cycle 4, where HEAD - FETCH is 1, which is
+DEPTH - 2, while lines 1 and 2 are still to be allocated. In cycle 8 it reaches
+the sequencer with HEAD - RETIRE at 3, and the assertion "admitted line meets a
+full tracker" fails. The occupancy proof's bad case at 256 fails on the same
+workload at step 517.
+
 What the models leave out
 -------------------------
 
@@ -1258,8 +1351,20 @@ The message model leaves out
 With all of the stages above and free traffic the pipeline model ran past
 five minutes, even with a single fault, so it is cut down. It leaves out
 
-- more than one line per run. A backlog therefore never meets a new line in
-  it, and two lines in the ring meet only in the message model,
+- more than one line per run with the 1.x admission. A backlog therefore
+  never meets a new line in that run, and two lines in the ring meet only in
+  the message model,
+- the 1.x admission as the RTL forms it (HEAD - RETIRE at most DEPTH - 4,
+  registered twice), because at depth 2 its threshold is below zero. The 1.x
+  run tests the room at beat 0 itself, counting the line already inside, and
+  the bound of the 1.x admission rests on release 1.2's occupancy proof alone,
+- faults and LOG_CLEAR with the release 2.0 admission. With two faults that
+  run passed 23 million states, with one fault 20 million and with one fault
+  and no LOG_CLEAR 16 million before the fifteen minutes ran out, and with
+  LOG_CLEAR and no fault it took 15,253,313 states and 709 s. Faults and the
+  sweep stall are therefore checked only in the 1.x run, at depth 2 with one
+  line, and a retrain or a loss with a full ring is left to the bench's
+  full-ring runs at 256,
 - the settle count of 16 cycles in UP_WAIT, which it takes as 4, enough for the
   stall to reach the admission,
 - a mesh that pauses between beat 0 and beat 1, an adapter that lowers
@@ -1316,6 +1421,17 @@ What the models decide
 - The checker counts a state whose only successor is itself as a deadlock. The
   idle state of the message model therefore starts a new round rather than
   repeating itself.
+- Room for three lines against FETCH is the least that keeps an admitted line
+  from a full tracker. With room for two, the fourth line at depth 3 meets a
+  full tracker, as line 256 does at depth 256. With room for three the release
+  2.0 run fills the ring, allocates the last line into the last free entry
+  and admits the fourth line only after a retirement.
+- The read pointer counts as room one cycle before RETIRE moves, because the
+  entry on the tracker port retires in the next cycle. The release 2.0 run
+  reaches an admission that the same test against RETIRE would refuse, and no
+  line then meets a full tracker.
+- The sequencer keeps no full test of its own since release 1.2. The model
+  allocates every line that reaches it and checks the room with an assertion.
 
 
 Verification
@@ -2337,3 +2453,57 @@ logic, 99.8% of lines and 99.7% of branches. The two control survivors are
 flag, release 1.2's survivor too) and 103 (the walker queue's count compare
 stuck at 1). Neither has a better test yet, and both stay listed; a further
 drawn mutant was proved equivalent.
+
+
+Release 2.0.1 verification closure
+==================================
+
+Release 2.0.1 is release 2.0's RTL, constraints and layout with the
+verification items that release 2.0 left open settled. Its synthesis netlist
+and routed DEF are byte for byte those of release 2.0, and its GDS differs only
+in the write times of the stream's headers (``make compare_2_0``). The
+released bench patch ``eco/bench_2_0.patch`` is locked, and the new runs are in
+``eco/bench_2_0_1.patch``, which only adds lines and is applied after it. They
+have their own extra bench entry in ``signoff/sunward_mru_d256.bench.toml``.
+
+Mark queue backlog
+------------------
+
+Control mutant 103 of release 2.0's draw holds the count compare of a mark
+queue's head slot at 1, so a region that arrives from the tracker in a cycle
+without a take overwrites the oldest region in the queue, and that region is
+never marked. The queue holds regions only while the log bank refuses marks,
+which happens when consecutive regions fall in different words of one bank.
+The locked ``loss_regions`` run builds that backlog, but at 256 entries its
+lines i and i + 256 share a region, and the twin marks the lost region again.
+At 201 entries no line of that run repeats a region, and ``loss_regions``
+catches the mutant on release 1.2's copy with either walker.
+
+``+test=mark_queue_backlog`` loses each path in turn with a full ring of 296
+lines, ``region_at(bank, i % 256, low + i / 256)``, so every region is its own
+and all of them lie in one bank. The regions streamed on resync must be exactly
+those sent. The run passes with seeds 1 to 8 in the simulator and seed 1 in
+Verilator. With the mutant planted on walker A
+(``tests/cases/mark_queue_overwrite_a``) it fails with "region 1227 was marked
+at cycle 1260 and never streamed after it", and on walker B with region 1437.
+The sign-off's mutant check now counts mutant 103 as caught by this run.
+
+OCCUPANCY at its top
+--------------------
+
+``+test=occupancy_top`` runs the workload, then holds both paths'
+acknowledges, so no line completes and the tracker fills until admission
+stops. OCCUPANCY is read over AXI4-Lite all along, and every read must have
+bits 31 to 9 clear and a value of at most ``TRACKER_DEPTH``. Once no line has
+been accepted for 60 cycles, sixteen further reads must each equal the lines
+accepted and not completed, and the largest value read must be 256. After the
+acknowledges are released and every line has completed, OCCUPANCY must read
+0. The run read 256 against 256 lines outstanding. The tracker holds 256 lines
+for as long as completions stop, and not for a single cycle as the release 2.0
+record had it. On a copy whose field is 8 bits wide
+(``tests/cases/occupancy_field_narrow``) the run fails with "OCCUPANCY read 0
+with 256 lines accepted and not completed".
+
+On release 1.2's copy the same run stops at 200 lines, one below its depth of
+201, because the 1.x admission keeps its room against RETIRE, and the run's
+check of the top fails there as expected.

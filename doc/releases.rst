@@ -356,5 +356,6 @@ that copy.
      - the k-induction proof that the ingress skid register stays empty, and
        its failing case
    * - ``make model``
-     - both protocol models (Murphi, outside CI and ``make signoff``) with
-       their five bad cases
+     - both protocol models (Murphi, outside ``make signoff``) with their
+       bad cases, six since release 2.0.1, which adds the pipeline model with
+       release 2.0's admission

@@ -1,19 +1,20 @@
 # PROTOCOL MODELS
-# make model generates, compiles and runs both Murphi models. A model passes only
+# make model generates, compiles and runs the Murphi models. A model passes only
 # when the checker ends with "No error found" within fifteen minutes.
 
 MODEL_DIR     = build/model/run
-MODEL_NAMES   = messages pipeline
+MODEL_SOURCES = model/murphi/messages.m model/murphi/pipeline.m $(MODEL_DIR)/pipeline_2_0.m
 MODEL_LIMIT   = 900
 MODEL_THREADS = 2
 
 .PHONY: model model_bad
 
-model: model_bad
+model: model_bad $(MODEL_DIR)/pipeline_2_0.m
 	@mkdir -p $(MODEL_DIR)
 	@failed=0; \
-	for name in $(MODEL_NAMES); do \
-	  rumur --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$$name.c model/murphi/$$name.m > $(MODEL_DIR)/$$name.gen.log 2>&1 && \
+	for source in $(MODEL_SOURCES); do \
+	  name=$$(basename $$source .m); \
+	  rumur --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$$name.c $$source > $(MODEL_DIR)/$$name.gen.log 2>&1 && \
 	  gcc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$$name $(MODEL_DIR)/$$name.c -lpthread > $(MODEL_DIR)/$$name.cc.log 2>&1 && \
 	  timeout $(MODEL_LIMIT) $(MODEL_DIR)/$$name > $(MODEL_DIR)/$$name.log 2>&1 && \
 	  grep -q "No error found" $(MODEL_DIR)/$$name.log && verdict=PASS || verdict=FAIL; \
@@ -22,12 +23,20 @@ model: model_bad
 	done; \
 	exit $$failed
 
+# RELEASE 2.0 ADMISSION
+# The pipeline model with release 2.0's admission is the same file with RELEASE
+# set to 2.
+$(MODEL_DIR)/pipeline_2_0.m: model/murphi/pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	@grep -q '^  RELEASE: 1;' $< || { echo "$@: no line 'RELEASE: 1;' in $<"; exit 1; }
+	@sed 's/^  RELEASE: 1;/  RELEASE: 2;/' $< > $@
+
 # BAD CASES
 # Each case patches a copy of one model and passes only if the checker reports
 # the error named in the case.
 MODEL_BAD_DIR   = build/model/bad
 MODEL_BAD_CASES = model_retrain_in_up_wait model_ack_not_repeated model_free_before_mark \
-                  model_mark_in_clear_command model_done_at_offer
+                  model_mark_in_clear_command model_done_at_offer model_admission_room_two
 
 model_bad:
 	@failed=0; \

@@ -1,13 +1,18 @@
 -- SIZES
+-- Release 2 writes one line more than the ring holds, so that an admitted line can meet a full
+-- tracker. Its run leaves out faults and LOG_CLEAR, which the release 1 run covers, to stay
+-- within the time limit.
 const
-  DEPTH: 2;
-  SEQUENCE: 8;
+  RELEASE: 1;                        -- admission of release 1.x or 2.0, set by make
+  ADMIT_ROOM: 3;                     -- release 2 only
+  DEPTH: RELEASE = 2 ? 3 : 2;
+  SEQUENCE: 4 * DEPTH;
   REGIONS: 2;                        -- both in one log word and bank
   QUEUE: 5;                          -- mark queue entries per walker
   SETTLE: 3;                         -- last count of the UP_WAIT settle counter, 15 in the RTL
-  LINES: 1;                          -- lines written in one run
-  FAULTS: 2;                         -- retrains and losses in one run
-  SWEEPS: 1;
+  LINES: RELEASE = 2 ? DEPTH + 1 : 1; -- lines written in one run
+  FAULTS: RELEASE = 2 ? 0 : 2;       -- retrains and losses in one run
+  SWEEPS: RELEASE = 2 ? 0 : 1;
   BEAT1: REGIONS;                    -- mesh input: beat 1 of the line in the ingress
   NO_BEAT: REGIONS + 1;
 
@@ -252,6 +257,12 @@ begin
   return distance(retire, head);
 end;
 
+-- The completion's read pointer, one past RETIRE while a fetched entry is on the tracker port.
+function read_pointer(): sequence_t;
+begin
+  if fetched then return next(retire); else return retire; end;
+end;
+
 function zero_word(w: word_t): boolean;
 begin
   return forall r: region_t do !w[r] end;
@@ -312,17 +323,25 @@ begin
 end;
 
 -- INGRESS
+-- Release 1 tests the room at beat 0 itself, counting the line already inside, so the
+-- sequencer's full test never holds a line. Release 2 admits beat 0 on the registered flag
+-- alone, which is formed from HEAD less the completion's read pointer, and the sequencer takes
+-- every line that it is offered.
 function allocating(): boolean;
 begin
-  return ingress = IN_LINE & occupancy() < DEPTH;
+  return ingress = IN_LINE & (RELEASE = 2 | occupancy() < DEPTH);
 end;
 
--- Beat 0 is admitted only with room for it in the tracker, counting the line already inside.
 function beat0_allowed(): boolean;
 begin
   return write_ready
     & (ingress = IN_EMPTY | allocating())
-    & occupancy() + (ingress = IN_EMPTY ? 0 : 1) < DEPTH;
+    & (RELEASE = 2 | occupancy() + (ingress = IN_EMPTY ? 0 : 1) < DEPTH);
+end;
+
+function admission_room(): boolean;
+begin
+  return RELEASE = 1 | distance(read_pointer(), head) <= DEPTH - ADMIT_ROOM;
 end;
 
 -- The remote answers with its cumulative acknowledge. Repeats of one that path A has
@@ -691,13 +710,16 @@ begin
 
   -- SEQUENCER
   allocate := allocating();
+  if allocate then
+    assert occupancy() < DEPTH "admitted line meets a full tracker";
+  end;
   if stage1 then dist_line := (head + SEQUENCE - 2) % SEQUENCE; else dist_line := previous(head); end;
   empty_now := pipe_empty();
-  admit_now := !sweep_busy & egress.state != UP_WAIT & other.state != UP_WAIT;
+  admit_now := admission_room() & !sweep_busy & egress.state != UP_WAIT & other.state != UP_WAIT;
 
   -- COMPLETION
   -- The fetch pointer is RETIRE, or one past it while a fetched entry is on the tracker port.
-  if fetched then read_line := next(retire); else read_line := retire; end;
+  read_line := read_pointer();
   fetch := room_a & room_b;
   if fetch then
     assert entry_ready(fetch_index) "retire read of an entry not yet written";
