@@ -66,6 +66,8 @@ ci_sources:
 
 ci_function:
 	$(MAKE) --no-print-directory -j1 function
+	$(MAKE) --no-print-directory -j1 model MODEL_SOURCES=$(MODEL_DIR)/pipeline_2_0.m \
+	  MODEL_BAD_CASES=model_admission_room_two
 
 ci_release:
 	$(MAKE) --no-print-directory -j1 d256_ci eco12_ci
