@@ -64,8 +64,10 @@ d256_ci: d256_source
 # The routed layout's picture, reduced for the README and the run record.
 .PHONY: picture_2_0
 
+PICTURE_2_0 ?= runs/release-2.0.1.png
+
 picture_2_0:
-	convert $(PNR_WORK)/reports/asap7/sunward_mru/$(D256_VARIANT)/final.png -resize 900x -colors 64 runs/release-2.0.png
+	convert $(PNR_WORK)/reports/asap7/sunward_mru/$(D256_VARIANT)/final.png -resize 900x -colors 64 $(PICTURE_2_0)
 
 # RELEASE 2.0.1 RUNS
 # The runs that eco/bench_2_0_1.patch adds, in the simulator on the copy, and
