@@ -28,6 +28,7 @@ include model/murphi/model.mk
 include eco/eco.mk
 include eco/d256.mk
 include eco/d256_proofs.mk
+include eco/mutant_proofs.mk
 
 # LAYOUT
 # The whole layout to GDS with its hand-off views, its picture and the supply
@@ -73,7 +74,7 @@ ci_release:
 	$(MAKE) --no-print-directory -j1 d256_ci eco12_ci
 	$(MAKE) --no-print-directory -j1 bench_2_0_1 bench_2_0_1_bad
 	$(MAKE) --no-print-directory -j1 occupancy_proof_2_0 occupancy_proof_2_0_bad ingress_proof_2_0 \
-	  ingress_proof_2_0_bad recovery_proof_2_0 recovery_proof_2_0_bad
+	  ingress_proof_2_0_bad recovery_proof_2_0 recovery_proof_2_0_bad walker_live_proof walker_live_proof_bad
 	$(MAKE) --no-print-directory -j1 ingress_full_proof ingress_full_proof_bad ingress_full_proof_1_2 \
 	  ingress_full_proof_1_2_bad recovery_proof recovery_proof_bad
 
