@@ -1120,22 +1120,23 @@ admission" below.
        entry, 2 faults and 1 repeated done per round
      - 14,205,540
      - 79,962,170
-     - 207 s
+     - 200 s
    * - pipeline, 1.x admission
      - 2 lines in the ring, 1 line written, 8 sequence numbers, 2 regions in
        one log word, 1 resync entry, 2 faults, 1 LOG_CLEAR
      - 3,989,173
      - 7,212,905
-     - 217 s
+     - 209 s
    * - pipeline, release 2.0 admission
      - 3 lines in the ring, 4 lines written, 12 sequence numbers, 2 regions in
        one log word, 1 resync entry, no fault, no LOG_CLEAR
      - 3,055,125
      - 4,842,792
-     - 176 s
+     - 165 s
 
-The figures are from one ``make model`` with Rumur v2025.02.02 on two
-threads, on a machine shared with other jobs. The 1.x run gives the same
+The figures are from one ``make model`` at commit ``45d1404`` with Rumur
+v2025.02.02 on two threads, beside a layout run (776 s in all, with the six
+bad cases). The 1.x run gives the same
 states and rules as before the release 2.0 setting was added, so the setting
 leaves that model unchanged. Before the offer, the copy and the repeated done
 of the message model were modelled apart, it took 6,662,521 states and 88 s.
@@ -1650,13 +1651,20 @@ test can reach either of them.
        never holds a beat, and its contents reach no output. The proof takes
        the ingress and sequencer with free mesh, sweep and path-up inputs,
        and a tracker that retires in order and never past HEAD.
-   * - 102, the walker-live test on path B's fetched flag in the dirty log
-     - unreachable, reasoned from the RTL
-     - The flag differs only when a tracker read was issued two cycles before
-       the dirty log sees the path live. The path goes live from UP_WAIT only
-       with its mark pointer at HEAD, the ingress empty and no line in
-       distribution, so no line was allocated in the two cycles before, HEAD
-       stays where the walker has read, and no read is issued.
+   * - 102 of this draw (101 in the draws of releases 1.2 and 2.0), the
+       walker-live test on path B's fetched flag in the dirty log
+     - unreachable, proved by ``make walker_live_proof`` (release 2.0.1)
+     - The mutant differs from the design only in a cycle in which the log
+       sees the path live while the walker's last read stage
+       (``asked_q[1][1]``) is set. The log sees the path live two cycles
+       after the egress's go-live cycle, and that stage then holds the
+       walker's read decision of the go-live cycle. A path goes live only
+       with MARK at HEAD two cycles earlier and no line in the ingress or in
+       distribution one cycle earlier, so the walker's read pointer is at
+       HEAD a cycle late and no read is issued. The proof shows the stage
+       empty in every cycle that the log sees the path live, for both
+       walkers, with every block input free (see Release 2.0.1 verification
+       closure).
 
 The proof of the mutant check showed neither mutant equivalent. The first
 argument is a k-induction proof of depth 10 (``tests/ingress_full_proof.sby``),
@@ -1664,7 +1672,9 @@ which bounds the occupancy by DEPTH - 1, by DEPTH - 2 while a line is under
 way and by DEPTH - 3 while beat 0 may be admitted. It fails on an
 ingress that admits beat 0 with room for one line
 (``tests/cases/ingress_admit_room``), where its induction step breaks the
-occupancy bound. The second argument was not proved. The sign-off coverage of the same run agrees with the
+occupancy bound. The second argument was not proved until release 2.0.1,
+whose walker-live proof covers it on the derivative's RTL. The sign-off
+coverage of the same run agrees with the
 first argument. Apart from the carry into the upper half of the resync
 streamed-region count, the only RTL that no run reaches is in the ingress,
 and all of it needs a held skid beat or a refused line (lines 122 to 125, and
@@ -2507,3 +2517,138 @@ with 256 lines accepted and not completed".
 On release 1.2's copy the same run stops at 200 lines, one below its depth of
 201, because the 1.x admission keeps its room against RETIRE, and the run's
 check of the top fails there as expected.
+
+Walker-live term
+----------------
+
+Control mutant 101 of release 2.0's draw (release 1.2's survivor, and 102 in
+release 1.0's draw) holds ``walk_live[1]`` at 0 as the condition that clears
+path B's fetched flag in the dirty log. The flag then loads the walker's last
+read stage (``asked_q[1][1]``) in a cycle in which the log sees the path live.
+If the path stays live, the queue is cleared in the next cycle and nothing is
+seen. If it is lost again at once, the queue takes a stale region and MARK_B
+takes one step too many. The mutant therefore matters only if that stage can
+be set while the log sees the path live, and ``make walker_live_proof`` shows
+that it never is.
+
+The claim is that in every cycle after the first, ``walk_live[p]`` high
+implies ``asked_q[p][1]`` low, for both walkers. The harness
+(``tests/walker_live_proof.sv``) holds one system for each path, each with the
+derivative's ``mru_ingress``, ``mru_sequencer``, ``mru_completion``,
+``mru_dirty_log`` and one ``mru_egress`` at depth 256, connected as in
+``sunward_mru``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input or unit
+     - treatment
+   * - mesh write port, completion ready, sideband messages, acknowledges,
+       flit ready, div2 reset, LOG_CLEAR, window base, clear and scan requests
+     - free in every cycle
+   * - tracker data (retire tag and region, mark regions)
+     - free in every cycle
+   * - the other path's live flag, ACK and up request
+     - free in every cycle
+   * - SRAM wrappers
+     - stubs with free read data (``tests/walker_live_stubs.sv``)
+   * - core reset
+     - asserted in the first cycle from any state, then free to start in any
+       cycle and last any number of cycles
+   * - divider phase (``div2_edge_next``)
+     - free during a core reset, alternating otherwise
+   * - div2 registers of the egress
+     - clocked by the core clock, with the flit valid register cut to a free
+       value
+
+Every rule covers the real inputs except the divider phase. The phase counter
+is cleared only by the sync pulse, which arrives while the resets are asserted
+(integration notes, Clocks and the sync pulse), so the proof assumes that the
+phase alternates outside a core reset. The egress reads its div2 registers
+only in read slots, the core cycle after a div2 edge, where a register clocked
+by the core clock holds exactly what the div2 register loaded, and the flit
+valid register only decides whether a read lands. Scan shift is not covered,
+since a core reset follows it before traffic.
+
+The proof is a k-induction of depth 2 with Yices on one thread, which closes
+with these invariants stated as further assertions:
+
+- the pointers in ring order, each at most DEPTH lines ahead of the one
+  before (completion read pointer, MARK, the walker's read pointer, HEAD a
+  cycle late, HEAD), with the admission bounds of the occupancy proof,
+- the walker's read pointer ahead of MARK by exactly the regions queued and
+  the reads in flight, at most five,
+- no entry freed past FREED, and MARK never past the ACK copy while the path
+  is live,
+- while the path is live, ACK, ISSUE, SENT and WRITTEN in order behind HEAD,
+- the go-live window: MARK caught up means no read in flight, UP_WAIT with
+  ``mark_caught_up_q`` and ``pipe_empty_q`` means the read pointer at HEAD a
+  cycle late, and in the first live cycle the first read stage is empty.
+
+Each order is stated as one distance against DEPTH. Stated as comparisons of
+two distances, the same invariants did not close within 20 minutes. The proof
+passes in 46 to 53 s, and on a copy of the log with mutant 101 applied it
+passes too (71 s), as it must when the term decides nothing.
+
+The bad case ``tests/cases/walker_live_early/mru_egress.sv`` leaves
+``mark_caught_up_q`` out of the go-live test. ``make walker_live_proof_bad``
+runs path B's system alone, without the invariants, as a bounded search of 290
+steps from reset under a directed workload (beats in every cycle, path A lost,
+one region, only PATH_UP messages on path B, free clear requests). It finds a
+counterexample at step 285. The sweep after the reset ends at step 257, six
+lines are allocated from step 261, PATH_UP arrives at step 267, clear requests
+hold walker B's queue at five entries with one line unread, and the read of
+that line is issued in the go-live cycle, so the log sees path B live at step
+285 with the read in its last stage. With every input free the search does
+not get far past the sweep within the time limit, so the bad case covers path
+B only, with that workload.
+
+Logic for a later RTL release
+-----------------------------
+
+The walker-live test on each walker's fetched flag in ``mru_dirty_log`` never
+decides the flag, so a later RTL release can load the flag from
+``asked_q[path][1]`` in every cycle without a reset. In release 2.0's
+synthesis netlist the flag's input is one NOR2x1 of ``asked_q[path][1]`` and
+the walker's shared live-or-reset net, which also serves the walker's read
+stages, read index, MARK and queue count. Without the test the NOR2x1 would
+take the inverted log reset, which the netlist already holds, so the test
+costs no cell of its own, only one input connection on each path. The count
+is an estimate from the input cone of ``u_dirty_log.fetched_q`` in that
+netlist, not from a new synthesis. The logic stays in release 2.0.1.
+
+Mutants after
+-------------
+
+With both extra benches the sign-off's mutant check on release 2.0.1 catches
+30 of 30 mutants and 19 of the 20 in control logic (95%). Mutant 103 is caught
+by ``mark_queue_backlog``. The one control survivor is 101, proved unreachable
+above, and the sign-off's own equivalence analysis leaves it a survivor. A
+further drawn mutant (94) was proved equivalent by the sign-off. At
+``--release`` the design file's own bench binds alone, which gives 100% and
+90%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - release 2.0
+     - release 2.0.1
+   * - 101, ``walk_live[1]`` as the condition of the fetched flag
+     - survived
+     - survives, unreachable by ``make walker_live_proof``
+   * - 102, bit 0 of a constant in ``read_next_q + 16'd1``
+     - caught (``shift``)
+     - caught (``registers``)
+   * - 103, the head slot's count compare in the mark queue
+     - survived
+     - caught (``mark_queue_backlog``)
+
+Release 1.2's copy with both release 2.0 bench patches passes
+``full_ring_unaliased`` and ``mark_queue_backlog`` (``make
+bench_2_0_1_on_1_2``). Mutant 103 planted on release 1.2's copy fails the
+locked ``loss_regions`` and ``mark_queue_backlog`` on either walker, so release
+1.2 has no gap there. Mutant 101 is release 1.2's survivor too. Release 1.2's
+dirty log and egress differ from the derivative's only in the depth, but its
+admission differs, and the walker-live proof was run on the derivative's copy
+alone, so in release 1.2 that survivor stays settled by reasoning.
