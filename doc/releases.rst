@@ -32,6 +32,31 @@ applies to a copy, so all three stay buildable and signed off.
      - functional ECO of the ingress on release 1.1 (RR-1 to RR-5)
      - ``runs/release-1.2.rst``
 
+The 2.x line is the full-depth derivative, at 256 tracker entries, built from
+release 1.2's RTL with the patches of ``eco/d256.mk`` and judged by
+``signoff/sunward_mru_d256.toml``. Its figures and how it is built are in the
+README and in the specification's sections on release 2.0 and release 2.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 48 30
+
+   * - release
+     - commit
+     - change
+     - run record
+   * - 2.0
+     - ``5ae7dfe``
+     - ``TRACKER_DEPTH`` 256 and the admission against the completion's read
+       pointer, laid out afresh from synthesis in release 1.2's outline
+     - ``runs/release-2.0.rst``
+   * - 2.0.1
+     - ``36ae616``
+     - release 2.0's layout unchanged, with its open verification items
+       settled (``mark_queue_backlog``, ``occupancy_top``, the walker-live
+       proof and the pipeline model with release 2.0's admission)
+     - ``runs/release-2.0.1.rst``
+
 The review cases named here are those of the Sunward-MRU design review.
 
 

@@ -9,25 +9,26 @@ modes and all corners, and DRC counts its violations. From route-04 on, area is 
 own design area report of the routed layout. Figures marked (est) come from the synthesis
 estimate of the layout, before placement.
 
-=========== ==============  ==========  =========  =========  ========  =====  ===========
-Run         Stage reached   WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
-=========== ==============  ==========  =========  =========  ========  =====  ===========
-synth-01    synthesis       +5 (est)    0 (est)    not timed  --        --     27,361
-place-01    trial tree      -40.4       -288.7     not timed  12,905    --     not recorded
-place-02    placement       -92.0       -1533.2    not timed  not run   --     28,883
-route-01    GDS, sign-off   -265.7      -11,550    -158.5     --        0      28,949
-route-02    GDS, sign-off   -31.6       -72.3      +12.5      --        0      29,873
-route-03    GDS, sign-off   +57.8       0          +4.7       --        0      30,003
-route-04    GDS, 7 checks   +82.2       0          +8.6       --        0      30,472
-route-05    GDS, sign-off   +34.8       0          +7.5       --        0      30,373
-release-1.0 GDS, sign-off   +30.7       0          +3.6       --        0      30,394
-release-1.1 ECO, sign-off   +30.9       0          +8.1       --        0      30,423
-1.2 trial   ECO, 2 checks   +31.1       0          +7.8       --        --     not run
-release-1.2 ECO, sign-off   +31.1       0          +7.8       --        0      30,192
-d256-01     GDS, sign-off   -0.2        -0.2       +13.9      --        0      31,644
-d256-02     GDS, sign-off   +32.4       0          +9.3       --        0      31,416
-release-2.0 GDS, sign-off   +32.4       0          +9.3       --        0      31,416
-=========== ==============  ==========  =========  =========  ========  =====  ===========
+============= ==============  ==========  =========  =========  ========  =====  ===========
+Run           Stage reached   WNS (ps)    TNS (ps)   Hold (ps)  Overflow  DRC    Area (um2)
+============= ==============  ==========  =========  =========  ========  =====  ===========
+synth-01      synthesis       +5 (est)    0 (est)    not timed  --        --     27,361
+place-01      trial tree      -40.4       -288.7     not timed  12,905    --     not recorded
+place-02      placement       -92.0       -1533.2    not timed  not run   --     28,883
+route-01      GDS, sign-off   -265.7      -11,550    -158.5     --        0      28,949
+route-02      GDS, sign-off   -31.6       -72.3      +12.5      --        0      29,873
+route-03      GDS, sign-off   +57.8       0          +4.7       --        0      30,003
+route-04      GDS, 7 checks   +82.2       0          +8.6       --        0      30,472
+route-05      GDS, sign-off   +34.8       0          +7.5       --        0      30,373
+release-1.0   GDS, sign-off   +30.7       0          +3.6       --        0      30,394
+release-1.1   ECO, sign-off   +30.9       0          +8.1       --        0      30,423
+1.2 trial     ECO, 2 checks   +31.1       0          +7.8       --        --     not run
+release-1.2   ECO, sign-off   +31.1       0          +7.8       --        0      30,192
+d256-01       GDS, sign-off   -0.2        -0.2       +13.9      --        0      31,644
+d256-02       GDS, sign-off   +32.4       0          +9.3       --        0      31,416
+release-2.0   GDS, sign-off   +32.4       0          +9.3       --        0      31,416
+release-2.0.1 GDS, sign-off   +32.4       0          +9.3       --        0      31,416
+============= ==============  ==========  =========  =========  ========  =====  ===========
 
 release-1.1 is release-1.0's routed layout after the functional ECO of the resync walker
 (``eco/``), judged by its own configuration, ``signoff/sunward_mru_eco.toml``; its hold
@@ -47,3 +48,7 @@ change that d256-02 carries.
 
 release-2.0 is the clean run of ``release-2.0.rst``, whose layout equals d256-02's byte
 for byte.
+
+release-2.0.1 is release-2.0's layout rebuilt by the clean run of ``release-2.0.1.rst``, with
+the same synthesis netlist and routed DEF byte for byte and the same GDS apart from its
+write times.
