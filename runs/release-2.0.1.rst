@@ -181,7 +181,8 @@ Coverage with all runs: 99.775% of lines (885 of 887) and 99.729% of branches (3
 CI (``.ci/run`` on a clean clone, an empty HOME and only PATH) passed in 584 s at
 ``45d1404``, with the new runs and their faults, the walker-live proof and its bad case,
 and the pipeline model with release 2.0's admission (165 s) in it, while the clean run's
-layout used 8 cores.
+layout used 8 cores. At ``9fb40c8`` (this record's commit) it passed in 514 s, alone on the
+machine.
 
 What failed or went unchecked
 -----------------------------
@@ -196,6 +197,6 @@ What failed or went unchecked
   ring is covered by the bench at 256 only.
 - The 1.x admission is not modelled as the RTL forms it (its threshold is below zero at
   depth 2); its bound rests on release 1.2's occupancy proof.
-- ``make model`` and CI ran beside the clean run's layout, not alone.
+- ``make model`` ran beside the clean run's layout, not alone.
 - Still listed and not this job: the typical-only SRAM views, the 1.x line's thin hold at
   the completion number registers, and the thin hold of release 2.0 (+9.3 ps in shift at SS).

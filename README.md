@@ -103,8 +103,8 @@ views_compare_2_0` compares the hand-off views with release 1.2's (`doc/integrat
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It passed on a clean
-clone with an empty HOME and no other environment than PATH in 584 s at `45d1404`, beside
-an 8-thread layout run, against the 20 minutes aimed at. It makes the patched copies first and then runs
+clone with an empty HOME and no other environment than PATH in 514 s at `9fb40c8`, alone on
+the machine, against the 20 minutes aimed at. It makes the patched copies first and then runs
 three parts side by side:
 
 - release 1.0's function checks, and the pipeline model with release 2.0's admission and its
