@@ -1135,7 +1135,9 @@ module sunward_mru_tb;
     mesh_on = 1'b1;
     ingress_measure = 1'b1;
     retire_measure = 1'b1;
-    measure_window(1500, 4000);
+    // A tracker that fills admits lines in bursts, one round trip apart, so the window spans about forty
+    // round trips, and the part of a burst at its ends moves the rate by less than half a percent.
+    measure_window(1500, 20000);
     reg_read(OFFSET_OCCUPANCY, data);
     if (data[8:0] > DEPTH) fail($sformatf("occupancy %0d over the tracker depth", data[8:0]));
     $display("FIGURE line_rate_pct %.2f", rate_pct(remotes[0].window_from, remotes[0].window_to));
