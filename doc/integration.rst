@@ -133,7 +133,8 @@ team it changes this.
 - Bandwidth. The block sustains one line every two core cycles to both paths
   at the 480 ns round trip (``line_rate_pct`` 100.00 on the workload), where
   release 1.2 sustains 201/256 of it (77.75%). The latencies stay 8 cycles
-  from first beat to flit and 7 from a path-down message to the last flit.
+  from first beat to flit and, from a path-down message to the last flit, 11
+  cycles at worst (behind another message) and 7 for a message alone.
 - Function. Beat 0 is admitted while HEAD - FETCH is at most 253, and
   OCCUPANCY reads 0 to 256 where it read 0 to 201, and it holds 256 while
   completions stop with the tracker full, where release 1.2 holds 200 (the

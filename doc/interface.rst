@@ -432,8 +432,9 @@ Sideband
 ========
 
 Path-state messages arrive on ``pa_sb_data`` (``pb_sb_data``) with valid/ready
-on ``clk_div4``, at most one per div4 cycle. The code is in bits [31:28], and
-bits [27:0] are reserved and ignored.
+on ``clk_div4``. The block takes at most one message every two div4 cycles,
+because ``ready`` is low in the div4 cycle after each accepted message. The
+code is in bits [31:28], and bits [27:0] are reserved and ignored.
 
 .. list-table::
    :header-rows: 1

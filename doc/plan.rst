@@ -1029,7 +1029,7 @@ the div2 edge at which the line's flit is valid at both paths' pins, with
 Path down to last flit
 ----------------------
 
-A message at the sideband pins is accepted at the next div4 edge (cycle 0).
+A message alone at the sideband pins is accepted at the next div4 edge (cycle 0).
 The core takes it from the div4 register in the following core cycle, and the
 path state changes by cycle 2 at the latest. Reads stop at once, and flit
 ``valid`` falls at the first div2 edge that sees the new state, by cycle 4. A
@@ -1037,8 +1037,11 @@ message that reaches the pins just after a div4 edge waits up to four core
 cycles for the edge that accepts it, and the neighbour's 1,690 ps budget leaves
 (3,759.2 - 1,690) / 939.8 = 2.2 cycles of that wait. The count runs from the first
 core edge at which the message is valid at the sideband pins to the div2 edge at
-which that path's flit ``valid`` falls, with ``ready`` held low. That is at most
-8 cycles against the specification's 12 (DR-6).
+which that path's flit ``valid`` falls, with flit ``ready`` held low. That is
+at most 7 cycles for a message alone. The receiver keeps its ``ready`` low in
+the div4 cycle after each message that it accepts, so a message offered in
+that cycle is accepted a div4 cycle late, after up to seven cycles, and the
+count reaches 11 cycles at worst, against the specification's 12 (DR-6).
 
 
 Port budgets

@@ -238,9 +238,10 @@ parasitics.
      - 8 cycles
    * - path-down message to last flit
      - at most 12 core cycles
-     - 7 cycles
-     - 7 cycles
-     - 7 cycles
+     - 11 cycles worst case behind another message (analysis of the sideband
+       ready), 7 cycles for a message alone
+     - the same
+     - the same
    * - line rate at the 480 ns round trip
      - 99% of one line every two cycles, scaled by depth/256
      - the same

@@ -62,7 +62,7 @@ the mutants.
 | skew at crossing registers | 80 ps | at most 33.3 ps at SS and 33.8 ps at FF, every crossing (`cross`) | at most 38.9 ps at SS and 48.8 ps at FF, every crossing |
 | SLVT share | at most 25% of cells | 3.6% (`tree`) | 4.4% |
 | first ingress beat to flits | at most 11 core cycles | 8 cycles (`full`, bench) | 8 cycles |
-| path-down message to last flit | at most 12 core cycles | 7 cycles (`full`, bench) | 7 cycles |
+| path-down message to last flit | at most 12 core cycles | 11 cycles worst case behind another message (analysis of the sideband ready), 7 cycles for a message alone (`full`, bench) | 11 cycles worst case behind another message (analysis), 7 cycles for a message alone |
 | tracker depth | 128 to 256, and 256 for release 2.0 | 256 (`full`, bench) | 201 |
 | line rate at the 480 ns round trip | 99% of one line every two cycles, scaled by depth/256 | 100.00%, unscaled, at depth 256 (`full`, bench) | 77.75% at depth 201, 99.02% scaled |
 | peak rate, short round trip | 99% | 100% (`full`, bench) | 100% |
