@@ -215,8 +215,8 @@ RTL, and the RTL was changed only where that run failed.
        takes a message while the core is in reset.
      - medium
      - Fixed. The core reset asserts only on a div4 edge (2 to 6 cycles after
-       the pin), the edge on which the port closes. Lowering ``ready`` within
-       the div4 cycle would miss the 1,690 ps output budget.
+       the pin), the edge on which the port closes at the latest. Lowering
+       ``ready`` within the div4 cycle would miss the 1,690 ps output budget.
      - ``+test=reset_message``, its reset sweep (failed on the frozen RTL in
        two offsets of eight)
    * - CR-5
@@ -344,7 +344,7 @@ checks, and RR-5 is older than the change. Release 1.2 takes all five.
      - medium
      - Release 1.2. The side-by-side proof starts from a reset out of an
        arbitrary state and allows core resets in any cycle. The plan states
-       that a core reset must follow scan shift before traffic.
+       that all three resets must follow scan shift before traffic.
      - ``make recovery_proof`` and its bad case
    * - RR-5
      - ``mesh_wr_ready`` is loaded at edge E, at which the core reset takes

@@ -269,6 +269,11 @@ At power-up:
 If RESYNC_EN is set without clearing the log, the resync walker streams every
 region of the window once both paths are live, which is slow but safe.
 
+After scan shift, all three resets must be asserted and released before any
+traffic, because a core reset alone leaves the AXI4-Lite port and the other
+div2 and div4 logic as the shift left them. The sync pulse need not be
+repeated.
+
 No port accepts a transfer while the logic behind it is in reset. A reset of
 one domain alone does this at the ports:
 
@@ -308,7 +313,9 @@ one domain alone does this at the ports:
      - low
      - unaffected
    * - ``axi_bvalid``, ``axi_rvalid``
-     - a response already valid is held until taken
+     - a response already valid is held until taken. A request already
+       accepted is answered. A write that reaches the core while it is in
+       reset has no effect.
      - low
      - unaffected
 

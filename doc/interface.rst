@@ -681,15 +681,17 @@ reset is released, with two exceptions after a core reset. ``mesh_wr_ready``
 waits for the log sweep, and the sideband ``ready`` rises at the second div4
 edge after the release when the release falls between two div4 edges.
 
-A core reset takes effect on a div4 edge, the first one 2 or more core cycles
-after ``rst_core_n`` falls (2 to 6 core cycles). Counted in edges, F is the
-first rising edge of ``clk_core`` after the pin falls and E is the first div4
-edge after F, so E comes 1 to 4 core cycles after F. A fall that misses the
-setup time of F is taken at the next edge, which then becomes F. The core cycle
-that begins at E is the first one in reset, and the core registers take their
-reset values at E + 1. The sideband ``ready`` is low from E on, and the div2
-ports close from the first div2 edge after the pin falls, which can be a few
-cycles before the core enters reset.
+``rst_core_n`` must be held low for at least two core cycles. A one-cycle
+pulse may be ignored. A core reset takes effect on a div4 edge, the first one
+2 or more core cycles after ``rst_core_n`` falls (2 to 6 core cycles). Counted
+in edges, F is the first rising edge of ``clk_core`` after the pin falls and E
+is the first div4 edge after F, so E comes 1 to 4 core cycles after F. A fall
+that misses the setup time of F is taken at the next edge, which then becomes
+F. The core cycle that begins at E is the first one in reset, and the core
+registers take their reset values at E + 1. The sideband ``ready`` is low from
+the first div4 edge at or after F, and the div2 ports close from the first div2
+edge after the pin falls, which can be a few cycles before the core enters
+reset.
 
 The mesh ports close at reset entry as the next table gives. A transfer at an
 edge is one for which valid and ready are both high at that edge.
@@ -777,7 +779,9 @@ lasting effect.
      - low
      - unaffected
    * - ``axi_bvalid``, ``axi_rvalid``
-     - a response already valid is held until taken
+     - a response already valid is held until taken. A request already
+       accepted is answered. A write that reaches the core while it is in
+       reset has no effect.
      - low
      - unaffected
 

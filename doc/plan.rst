@@ -627,18 +627,21 @@ cycles of the domain's clock after the pin falls, and release 4 to 5 cycles
 after it rises. The core reset is the exception on assertion. Its last flop
 asserts only in a core cycle that ends on a div4 edge, so the core enters reset
 at the first div4 edge 2 or more core cycles after the pin falls (2 to 6
-cycles). The sideband ready is decided a div4 cycle ahead and closes on that
-same edge, which it could not do for a reset that began between two div4
-edges. The tracker, the completion merge, the dirty log and the
+cycles). The sideband ready is low from the first div4 edge at or after the
+first core edge that sees the pin low, which is the edge on which the core
+enters reset or the div4 edge before it. The tracker, the completion merge,
+the dirty log and the
 resync walker each load their own reset register from the flop before the
 last, so they enter and leave reset on the same edge as the rest of the
 domain. In shift mode the functional resets are held inactive. All
 other flops have a synchronous reset, because no ASAP7 scan flop has an
 asynchronous one.
 
-Scan shift leaves every scan flop in an arbitrary state, so a core reset must
-follow shift exit before any traffic. The block's behaviour is specified only
-from the first cycle after that reset ends.
+Scan shift leaves every scan flop in an arbitrary state. All three resets must
+follow shift exit before any traffic, because a core reset leaves the
+AXI4-Lite slave and the other div2 and div4 flops in their shifted state. The
+block's behaviour is specified only from the first cycle after the last of
+them ends. The sync pulse need not be repeated.
 
 No port accepts a transfer while the logic behind it is in reset. Sunward-MRU
 ports and registers, section Resets, lists each port.
@@ -1857,7 +1860,7 @@ path-up requests and ``window_base`` are free. Retirement follows the
 completion unit (in order, at most one a cycle, never past HEAD, cleared by
 the reset). Core resets may start in any cycle and last any length, with
 ``rst_core`` one cycle after ``rst_core_next``. The proof covers functional
-mode only, since a core reset must follow scan shift before traffic (see
+mode only, since all three resets must follow scan shift before traffic (see
 Resets). Its bad case, a removal that also drops the path B term of the
 admission stall, must show an output apart within a bounded search from
 reset (``make recovery_proof_bad``).
@@ -2571,7 +2574,7 @@ phase alternates outside a core reset. The egress reads its div2 registers
 only in read slots, the core cycle after a div2 edge, where a register clocked
 by the core clock holds exactly what the div2 register loaded, and the flit
 valid register only decides whether a read lands. Scan shift is not covered,
-since a core reset follows it before traffic.
+since all three resets follow it before traffic.
 
 The proof is a k-induction of depth 2 with Yices on one thread, which closes
 with these invariants stated as further assertions:
