@@ -305,11 +305,11 @@ window wraps into it, so software must keep mirrored writes inside the window.
 
 ``mesh_wr_ready`` is low during a core reset and during the log sweep that
 follows it. The first beat of a line is accepted only while the tracker has
-room, no log sweep runs and no path waits to go live, each as it stood two
-core cycles before the beat, because the terms pass two registers on their way
-to ``mesh_wr_ready``. The room kept covers the lines already accepted but not
-yet allocated. It is the one rule of this port that depends on the tracker
-depth, and it differs between the releases.
+room, no log sweep runs and no path waits to go live, each as it stood after
+the third core edge before the one that accepts the beat, because the terms
+pass two registers on their way to ``mesh_wr_ready``. The room kept covers the
+lines already accepted but not yet allocated. It is the one rule of this port
+that depends on the tracker depth, and it differs between the releases.
 
 .. list-table::
    :header-rows: 1
@@ -340,11 +340,13 @@ as the specification's section Performance gives it.
 
 OCCUPANCY (register 0x14) reads HEAD - RETIRE in nine bits. It reads 0 after
 a core reset and whenever every accepted line has retired. Its top is reached
-when completions stop while lines keep arriving, for example with both paths
-holding their acknowledges. Release 2.0 then admits lines until the tracker
-holds 256 of them, and OCCUPANCY reads 256 for as long as no line retires.
-Releases 1.0 to 1.2 stop at 200 in the same case, because their admission
-keeps its room against RETIRE. The bench run ``occupancy_top`` reads the
+when completions stop, for example with both paths holding their
+acknowledges, and beat 0 is offered in every cycle that ready allows. Release
+2.0 then admits lines until the tracker holds 256 of them, and OCCUPANCY reads
+256 for as long as no line retires. Releases 1.0 to 1.2 stop at 200 in the
+same case, because their admission keeps its room against RETIRE. With gaps
+between lines the fill stops up to two lines lower, at 254 or 255 (198 or 199
+in releases 1.0 to 1.2). The bench run ``occupancy_top`` reads the
 register throughout such a fill and compares the top with the lines accepted
 and not completed.
 
@@ -360,22 +362,26 @@ Completion
 Each line returns one completion on ``mesh_cpl`` carrying its write tag, in the
 order in which the lines were accepted. A line completes once every live path
 has acknowledged it and every lost path has marked its region. While
-``mesh_cpl_ready`` is low, retirement stops, the tracker fills and the mesh
-write port stalls.
+``mesh_cpl_ready`` is low, retirement stops once three retired lines wait at
+the port, the tracker fills and the mesh write port stalls. The lines accepted
+and not completed can then exceed OCCUPANCY by up to three.
 
 
 Region stream
 =============
 
 ``mesh_rgn_number`` offers a dirty region to the copy engine with
-``mesh_rgn_valid`` and ``mesh_rgn_ready``. The engine copies the region and then
-names it once on ``mesh_rgn_done_number`` with ``mesh_rgn_done_valid``, which
-has no ready and carries at most one region per core cycle. At most eight
-regions are streamed and not yet done at any time. Regions are offered only
-while both paths are live and ``CTRL.RESYNC_EN`` is 1, in no promised order. A
-done counts only for a region that the engine has taken and whose table entry
-is still held. Any other done is ignored and sets ERROR.RGN_DONE. A flagged
-region is offered again after its done (see Ordering and collisions).
+``mesh_rgn_valid`` and ``mesh_rgn_ready``. The engine copies the region and
+then names it on ``mesh_rgn_done_number`` with ``mesh_rgn_done_valid``, which
+has no ready and carries at most one region per core cycle. The engine names a
+region there only once both replicas hold its copy, and it sends one done for
+every region that it takes. Only that done or a core reset frees the region's
+table entry. At most eight regions are streamed and not yet done at any time.
+Regions are offered only while both paths are live and ``CTRL.RESYNC_EN`` is 1,
+in no promised order. A done counts only for a region that the engine has taken
+and whose table entry is still held. Any other done is ignored and sets
+ERROR.RGN_DONE. A flagged region is offered again after its done (see Ordering
+and collisions).
 
 
 Flits
@@ -607,7 +613,9 @@ Sweeps
 
 Configuration written while traffic runs
     - WINDOW_BASE applies to lines allocated in or after the core cycle in which
-      the write takes effect.
+      the write takes effect. Region r is the 1 MB granule WINDOW_BASE + r. Log
+      bits and held copies do not follow a change of WINDOW_BASE, so software
+      changes it only while the log is clean or all ones and no copy is held.
     - Clearing RESYNC_EN stops new offers. A region already offered stays valid
       until it is taken, and dones and releases go on. Setting it resumes the
       scan while both paths are live.

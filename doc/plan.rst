@@ -446,8 +446,8 @@ registered at the egress and again beside the merge. Per path,
 
 - FREED_p is the copy of ACK_p while p is live, and MARK_p otherwise,
 - LIMIT is the FREED_p nearer to RETIRE,
-- RETIRE advances by one per cycle while RETIRE ≠ LIMIT and the completion
-  output register is empty or its tag is taken.
+- RETIRE advances by one per cycle while RETIRE ≠ LIMIT and the three-entry
+  completion buffer has room.
 
 Each retire puts the entry's tag on ``mesh_cpl_tag`` and reports {G, region} to
 the resync walker. An entry is therefore freed only when every live path has
