@@ -32,16 +32,19 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # DIVIDED CLOCK SOURCE DELAY
 # Divided-clock budgets count from the clk_core pin, but the timer counts a divided clock
-# from its gate output. The gate's delay at this corner is added to every divided output
-# maximum and taken off every divided input minimum, so no budget is loosened. It reads 0
-# while clocks are ideal.
+# from its gate output. Once the tree is built, the gate's late arrival at this corner is
+# added to every divided output maximum and taken off every divided input minimum, so no
+# budget is loosened. The sign-off propagates the clocks only after reading this file, so
+# they are propagated here before the delay is measured. With ideal clocks it is 0.
 proc source_delay {clock} {
-  if {![get_property [get_clocks clk_core] is_propagated]} { return 0.0 }
-  if {[info commands ::sta::vertex_worst_arrival_path_rf] eq ""} { return 0.0 }
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} { return 0.0 }
+  foreach master [all_clocks] { set_propagated_clock $master }
   set pin [lindex [get_property [get_clocks $clock] sources] 0]
-  sta::worst_slack_cmd max
-  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-  return [sta::time_sta_ui [$path arrival]]
+  set delay [get_property $pin arrival_max_rise]
+  if {![string is double -strict $delay] || $delay <= 0.0} {
+    error "no clock arrival at [get_full_name $pin] for the $clock source delay"
+  }
+  return $delay
 }
 
 # CLK_DIV2 PORTS

@@ -16,10 +16,11 @@ TOUCHED_BAD     ?= touched_paths_early_done
 TOUCHED_TAG     ?=
 
 .PHONY: layout_checks check_cell_models crossing_report crossing_report_slow crossing_report_bad clock_tree_report \
-        clock_tree_report_bad touched_paths touched_paths_mode touched_paths_bad
+        clock_tree_report_bad touched_paths touched_paths_mode touched_paths_bad port_budget_report \
+        port_budget_report_bad
 
 layout_checks: scan_flush scan_flush_bad reset_state_netlist crossing_report crossing_report_bad \
-               clock_tree_report clock_tree_report_bad
+               clock_tree_report clock_tree_report_bad port_budget_report port_budget_report_bad
 
 # KIT CELL MODELS
 # The kit ships RVT models only; the LVT and SLVT cells have the same function,
@@ -95,6 +96,16 @@ clock_tree_report:
 
 clock_tree_report_bad:
 	$(call check_bad,clock_tree_report.tcl,clock_tree_slow_leaf,CLOCK TREE)
+
+# DIVIDED PORT BUDGETS
+# Each divided port's delays as the constraints give them on the layout,
+# against its budget from the clk_core pin and the gate delay of its clock.
+port_budget_report:
+	$(call check_corner,port_budget_report.tcl,slow,$(call flow_variable,SLOW_LIB_FILES),$(CHECK_SPEF_SLOW),PORT BUDGETS)
+	$(call check_corner,port_budget_report.tcl,fast,$(call flow_variable,FAST_LIB_FILES),$(CHECK_SPEF_FAST),PORT BUDGETS)
+
+port_budget_report_bad:
+	$(call check_bad,port_budget_report.tcl,port_budget_no_correction,PORT BUDGETS)
 
 # INGRESS NEVER REFUSED
 # A k-induction proof that the sequencer never refuses a line from the ingress, so the
