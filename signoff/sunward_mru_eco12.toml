@@ -96,7 +96,8 @@ reason = "the divider phase counter stays on clk_core through shift, and its out
 
 [[allow]]
 what = "unread_input"
-names = ["pa_sb_data", "pb_sb_data"]
+names = ["pa_sb_data[27]", "pa_sb_data[26]", "pa_sb_data[25]", "pa_sb_data[24]", "pa_sb_data[23]", "pa_sb_data[22]", "pa_sb_data[21]", "pa_sb_data[20]", "pa_sb_data[19]", "pa_sb_data[18]", "pa_sb_data[17]", "pa_sb_data[16]", "pa_sb_data[15]", "pa_sb_data[14]", "pa_sb_data[13]", "pa_sb_data[12]", "pa_sb_data[11]", "pa_sb_data[10]", "pa_sb_data[9]", "pa_sb_data[8]", "pa_sb_data[7]", "pa_sb_data[6]", "pa_sb_data[5]", "pa_sb_data[4]", "pa_sb_data[3]", "pa_sb_data[2]", "pa_sb_data[1]", "pa_sb_data[0]",
+         "pb_sb_data[27]", "pb_sb_data[26]", "pb_sb_data[25]", "pb_sb_data[24]", "pb_sb_data[23]", "pb_sb_data[22]", "pb_sb_data[21]", "pb_sb_data[20]", "pb_sb_data[19]", "pb_sb_data[18]", "pb_sb_data[17]", "pb_sb_data[16]", "pb_sb_data[15]", "pb_sb_data[14]", "pb_sb_data[13]", "pb_sb_data[12]", "pb_sb_data[11]", "pb_sb_data[10]", "pb_sb_data[9]", "pb_sb_data[8]", "pb_sb_data[7]", "pb_sb_data[6]", "pb_sb_data[5]", "pb_sb_data[4]", "pb_sb_data[3]", "pb_sb_data[2]", "pb_sb_data[1]", "pb_sb_data[0]"]
 reason = "bits 27 to 0 of a sideband message are reserved and ignored, only the code in bits 31 to 28 is read"
 
 [[allow]]
