@@ -72,6 +72,12 @@ names = ["pa_sb_data[27]", "pa_sb_data[26]", "pa_sb_data[25]", "pa_sb_data[24]",
          "pb_sb_data[27]", "pb_sb_data[26]", "pb_sb_data[25]", "pb_sb_data[24]", "pb_sb_data[23]", "pb_sb_data[22]", "pb_sb_data[21]", "pb_sb_data[20]", "pb_sb_data[19]", "pb_sb_data[18]", "pb_sb_data[17]", "pb_sb_data[16]", "pb_sb_data[15]", "pb_sb_data[14]", "pb_sb_data[13]", "pb_sb_data[12]", "pb_sb_data[11]", "pb_sb_data[10]", "pb_sb_data[9]", "pb_sb_data[8]", "pb_sb_data[7]", "pb_sb_data[6]", "pb_sb_data[5]", "pb_sb_data[4]", "pb_sb_data[3]", "pb_sb_data[2]", "pb_sb_data[1]", "pb_sb_data[0]"]
 reason = "bits 27 to 0 of a sideband message are reserved and ignored, only the code in bits 31 to 28 is read"
 
+# A sideband code bit that nothing reads is not covered by the entry above.
+[[fault]]
+name = "sideband_code_unread"
+build = "openroad -no_init -no_splash -exit tests/cases/sideband_code_unread/edit.tcl"
+fails = "structure:unread_input"
+
 [[allow]]
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_awprot", "axi_arprot"]
