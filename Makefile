@@ -39,8 +39,12 @@ power_sources: finish
 	python3 scripts/power_sources.py --def $(PNR_RESULTS)/6_final.def --out signoff/sunward_mru.power.toml
 
 # FUNCTION
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+# The lock, design, bench, coverage and mutants of the newest release, on its
+# patched copy.
+FUNCTION_JOBS ?= 4
+
+function: d256_source
+	signoff run $(D256_CONFIG) --only lock,design,bench,coverage,mutants -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/function
 
 # CONSTRAINTS AND TAPS ON THE PLACED DESIGN
 early: place
@@ -48,9 +52,9 @@ early: place
 
 # CONTINUOUS INTEGRATION
 # The patched copies are made first, so that the three parts, which run side
-# by side, only read them: the function checks of release 1.0, the newest
-# release's checks and the proofs of both lines, and the derivative's layout
-# to the clock tree. In the layout part the constraint check on the placed
+# by side, only read them: the newest release's function checks, its own runs
+# and proofs, and its layout to the clock tree. The 1.x line is not signed
+# off, so none of its checks run here. In the layout part the constraint check on the placed
 # design runs beside the clock tree, and the layout checks, each a session of
 # its own, run side by side on the clock-tree stage, with parasitics estimated
 # from placement. The crossings are judged at SS alone: hold at FF is
@@ -63,7 +67,7 @@ ci: ci_sources
 	$(MAKE) --no-print-directory -j 3 ci_function ci_release ci_layout
 
 ci_sources:
-	$(MAKE) --no-print-directory -j1 eco12_source reset_entry_source d256_source d256_reset_entry_source
+	$(MAKE) --no-print-directory -j1 d256_source d256_reset_entry_source
 
 ci_function:
 	$(MAKE) --no-print-directory -j1 function
@@ -71,15 +75,12 @@ ci_function:
 	  MODEL_BAD_CASES=model_admission_room_two
 
 ci_release:
-	$(MAKE) --no-print-directory -j1 d256_ci eco12_ci
 	$(MAKE) --no-print-directory -j1 bench_2_0_1 bench_2_0_1_bad
 	$(MAKE) --no-print-directory -j1 occupancy_proof_2_0 occupancy_proof_2_0_bad ingress_proof_2_0 \
 	  ingress_proof_2_0_bad recovery_proof_2_0 recovery_proof_2_0_bad walker_live_proof walker_live_proof_bad
-	$(MAKE) --no-print-directory -j1 ingress_full_proof ingress_full_proof_bad ingress_full_proof_1_2 \
-	  ingress_full_proof_1_2_bad recovery_proof recovery_proof_bad
 
 ci_layout:
-	$(MAKE) --no-print-directory -j1 place check_floorplan check_floorplan_bad
+	$(MAKE) --no-print-directory -j1 floorplan
 	$(D256_COPY_MAKE) -j1 place check_floorplan_d256 check_floorplan_d256_bad
 	$(MAKE) --no-print-directory -j 2 ci_layout_early ci_layout_tree
 
@@ -95,31 +96,20 @@ ci_layout_tree:
 	  crossing_report_bad clock_tree_report clock_tree_report_bad CHECK_STAGE=4_cts
 
 # FULL SIGN-OFF
-# make signoff builds and judges the newest release, 2.0, the full-depth
-# derivative laid out afresh from synthesis (eco/d256.mk). Each 1.x release
-# has a target of its own: release 1.0 is the routed layout with its own
-# configuration, release 1.1 the functional ECO on that layout, and release
-# 1.2 the recovery ECO on release 1.1's (eco/). Each is judged by its own
-# configuration, and its own checks run in its patched copy on its layout.
-# A target fails if anything fails, and the runs' figures go to
-# runs/signoff.csv.
+# make signoff builds and judges the newest release, the full-depth derivative
+# laid out afresh from synthesis (eco/d256.mk), and the runs' figures go to
+# runs/signoff.csv. The 1.x line is no longer signed off (doc/releases.rst).
+# Its targets below, release 1.0's routed layout, release 1.1's functional
+# ECO on it and release 1.2's recovery ECO on that (eco/), are the ones that
+# signed each release off at its release commit. They run outside make
+# signoff and CI.
 SIGNOFF_FLAGS ?= --record
 
 # A whole sign-off of the derivative at 15 jobs ran past the machine's 47 GB,
 # with up to six equivalence and simulation builds of about 7.6 GB at once.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff_all
-
 signoff: signoff_2_0
-
-signoff_all:
-	status=0; \
-	$(MAKE) --no-print-directory signoff_1_0 || status=1; \
-	$(MAKE) --no-print-directory signoff_1_1 || status=1; \
-	$(MAKE) --no-print-directory signoff_1_2 || status=1; \
-	$(MAKE) --no-print-directory signoff_2_0 || status=1; \
-	exit $$status
 
 # The project's own checks run on the routed layout with the sign-off's
 # parasitics, whatever the verdict, and the hand-off views are checked

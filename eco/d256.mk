@@ -8,8 +8,8 @@
 D256_DIR      = build/d256
 D256_SOURCE   = $(D256_DIR)/src
 D256_RUN      = $(ROOT)/$(D256_DIR)/run
-D256_PATCHES  = $(ECO12_PATCHES) eco/rtl_2_0_depth.patch eco/rtl_2_0_admission.patch eco/bench_2_0.patch \
-                eco/bench_2_0_1.patch
+D256_PATCHES  = $(ECO12_PATCHES) eco/rtl_2_0_depth.patch eco/rtl_2_0_admission.patch eco/rtl_2_1_flag.patch \
+                eco/bench_2_0.patch eco/bench_2_0_1.patch
 D256_DESIGN   = $(D256_SOURCE).json
 D256_VARIANT  = d256
 D256_CONFIG   = signoff/sunward_mru_d256.toml
@@ -23,7 +23,7 @@ d256_source:
 	@$(MAKE) --no-print-directory eco_source ECO_SOURCE=$(D256_SOURCE) ECO_RUN=$(D256_RUN) \
 	  ECO_PATCHES="$(D256_PATCHES)"
 
-.PHONY: layout_2_0 signoff_2_0 views_compare_2_0 d256_ci
+.PHONY: layout_2_0 signoff_2_0 views_compare_2_0
 
 # LAYOUT
 # The derivative's floorplan is checked against release 1.0's, whose ports,
@@ -55,10 +55,6 @@ views_compare_2_0:
 	diff -r -q $(ECO12_SOURCE)/constraints $(D256_SOURCE)/constraints && echo "constraints: the same files as release 1.2's"
 	python3 eco/views_compare.py $(ECO12_RUN)/views $(D256_RUN)/views > $(D256_RUN)/views_compare.txt
 	@grep -v '^  ' $(D256_RUN)/views_compare.txt
-
-# CI judges the derivative's lock, design and bench on its copy.
-d256_ci: d256_source
-	signoff run $(D256_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/d256_ci
 
 # RELEASE PICTURE
 # The routed layout's picture, reduced for the README and the run record.
