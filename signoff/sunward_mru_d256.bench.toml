@@ -61,3 +61,22 @@ name = "occupancy_field_narrow"
 patch = "tests/cases/occupancy_field_narrow/rtl.patch"
 command = "make --no-print-directory -C build/d256/src bench BENCH_RUNS=occupancy_top"
 says = "occupancy_top FAIL"
+
+# RELEASE 2.1 RUN
+# eco/bench_2_1.patch adds flag_across_clear to the copy, after release 2.0.1's
+# patch. A region written while the copy engine holds it across a LOG_CLEAR
+# must be offered again after its done, in both orders of the lines and the clear.
+[[extra_bench]]
+top = "sunward_mru_tb"
+files = ["build/d256/src/model/mru_ref_model.sv", "build/d256/src/tb/mru_remote_model.sv",
+         "build/d256/src/tb/sunward_mru_tb.sv"]
+plusargs = ["+test=flag_across_clear"]
+
+# The walker without the release 2.1 mend, as in releases 2.0.1 and 1.2: a
+# flagged entry is released with no request to the log, and its region, whose
+# bit the LOG_CLEAR swept, is never offered again.
+[[fault]]
+name = "flag_release_no_set"
+patch = "tests/cases/flag_release_no_set/rtl.patch"
+command = "make --no-print-directory -C build/d256/src bench BENCH_RUNS=flag_across_clear"
+says = "flag_across_clear FAIL"
