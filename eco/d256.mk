@@ -9,7 +9,7 @@ D256_DIR      = build/d256
 D256_SOURCE   = $(D256_DIR)/src
 D256_RUN      = $(ROOT)/$(D256_DIR)/run
 D256_PATCHES  = $(ECO12_PATCHES) eco/rtl_2_0_depth.patch eco/rtl_2_0_admission.patch eco/rtl_2_1_flag.patch \
-                eco/bench_2_0.patch eco/bench_2_0_1.patch
+                eco/bench_2_0.patch eco/bench_2_0_1.patch eco/bench_2_1.patch
 D256_DESIGN   = $(D256_SOURCE).json
 D256_VARIANT  = d256
 D256_CONFIG   = signoff/sunward_mru_d256.toml
