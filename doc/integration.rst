@@ -374,10 +374,12 @@ on the chiplet side must be budgeted there.
 
 For a divided port the block's insertion delay counts against its own share,
 and the neighbour times its side from its own divided edge of the same PLL
-edge. The block pads its divided inputs for hold, so the neighbour needs no
-hold margin of its own beyond the minimum of 0. ``pa_ack``, ``pb_ack`` and
-``mesh_rgn_done`` have no ready, and the neighbour sends at most one transfer
-per cycle of the port's clock.
+edge. The block's constraints correct each divided budget by the divider
+gate's arrival from the ``clk_core`` pin, so that it counts from the pin (see
+Hand-off views). The block pads its divided inputs for hold, so the neighbour
+needs no hold margin of its own beyond the minimum of 0. ``pa_ack``,
+``pb_ack`` and ``mesh_rgn_done`` have no ready, and the neighbour sends at
+most one transfer per cycle of the port's clock.
 
 The mean clock arrival is a property of the layout. In the boundary
 constraints below it is already added to each core budget, at each corner. On
@@ -498,7 +500,8 @@ named by SS, TT or FF, and each mode's by ``func`` or ``shift``.
    * - ``sunward_mru.MODE.CORNER.sdc``
      - the block's constraints, resolved at that corner: the divided clocks on
        the divider's gates, the core budgets against a register at the mean
-       clock arrival, and the divider's delay added to the divided budgets.
+       clock arrival, and the divided budgets corrected by the gate's arrival
+       (see below).
        They read on the netlist and parasitics alone, for flat timing.
    * - ``sunward_mru.MODE.CORNER.boundary.sdc``
      - the same constraints for the timing model: every clock on a port, and
@@ -521,12 +524,20 @@ exception between ``clk_core`` and ``scan_clk``, which lies inside the block,
 so it may be tight there.
 
 The two files differ on a divided input's minimum and a divided output's
-maximum. The block view counts them from the divider's gate, where the timer
-starts a divided clock, which is stricter than the budget by the divider's delay
-(107 ps for ``clk_div2`` and 201 ps for ``clk_div4`` at SS on release-1.0),
-because a budget is never loosened. The boundary view counts every divided
-budget from the ``clk_core`` pin, as the budget is defined. The sign-off judges
-the block constraints.
+maximum. The timer refers a divided port's delay to the divided clock's edge
+at the divider's gate, so the block view adds the late arrival of ``clk_core``
+at the gate output to each divided output maximum and takes it off each
+divided input minimum. That holds every divided port to its budget from the
+``clk_core`` pin, stricter only by the spread between the gate's late and
+early arrival. The boundary view takes the correction off again and gives the
+budgets themselves, because the model's arcs count from the ``clk_core`` pin
+with the divider inside. The session that writes the views measures the
+arrival at its corner on the built tree, as the sign-off and the project's own
+checks do (the Sunward-MRU specification, section Port budgets), and ``make
+port_budget_report`` checks the block constraints on the routed layout at SS
+and FF. On release 2.0.1's layout with the sign-off's parasitics the arrival
+is 127.6 ps for ``clk_div2`` and 198.2 ps for ``clk_div4`` at SS, and 81.1 and
+124.4 ps at FF. The sign-off judges the block constraints.
 
 The crossing report on release-1.0 (commit e08b0f2), worst over each pair of
 clocks:

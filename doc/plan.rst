@@ -1059,10 +1059,28 @@ load.
   mean clock arrival at their registers.
 - Divided-clock budgets count from an ideal divided edge at the ``clk_core``
   pin, so insertion delay counts against them (DR-9).
-- The timer counts a divided clock from its source, the clock gate output,
-  one gate delay (40 to 70 ps with the mux) after the pin. The SDC therefore
-  adds the measured source delay to each divided output maximum and subtracts it
-  from each divided input minimum, at each corner. A budget is never loosened.
+- The timer refers a divided port's external delay to the divided clock's edge
+  at the clock gate output, not at the pin. The functional constraints
+  therefore add the late arrival of ``clk_core`` at the gate output to each
+  divided output maximum and subtract it from each divided input minimum, at
+  each corner, so every divided port is held to its budget from the pin. In
+  these checks the timer places the gate's edge at its early arrival, so the
+  correction is stricter than the budget by the spread between the late and
+  early arrival, and a budget is never loosened.
+- The correction is measured in every session that reads the constraints with
+  the clock tree built (``::clock_tree_built`` set): the sign-off, the flow's
+  repair on the built tree and after each extraction, the hand-off views and
+  the project's own layout checks. The constraints propagate the clocks
+  themselves before they take the arrival, and stop with an error if none
+  reaches the gate. With ideal clocks, before the tree is built, the
+  correction is 0. Sunward-MRU integration notes, section Hand-off views,
+  give its value on the routed layout.
+- ``make port_budget_report``, one of the layout checks, runs at SS and FF on
+  the routed layout. It reads every divided port delay as the timer holds it
+  and fails unless each input minimum is minus the gate's late arrival and
+  each output maximum is the budget plus it, to 0.5 ps. Its bad case
+  (``tests/cases/port_budget_no_correction``), the port delays without the
+  correction, fails.
 - A divided input then needs about 440 ps of hold padding at SS (420 ps of
   insertion, 8 ps of hold uncertainty and the flop's hold time), about five
   HB4xp67 each. That concerns the flit readies, the acknowledges, the sideband
