@@ -132,7 +132,8 @@ team it changes this.
 
 - Bandwidth. The block sustains one line every two core cycles to both paths
   at the 480 ns round trip (``line_rate_pct`` 100.00 on the workload), where
-  release 1.2 sustains 201/256 of it (77.75%). The latencies stay 8 cycles
+  release 1.2 reads 77.26% over the testbench's 20,000-cycle window (98.40%
+  scaled by 256/201, below the bar of 99%). The latencies stay 8 cycles
   from first beat to flit and, from a path-down message to the last flit, 11
   cycles at worst (behind another message) and 7 for a message alone.
 - Function. Beat 0 is admitted while HEAD - FETCH is at most 253, and

@@ -317,7 +317,7 @@ that depends on the tracker depth, and it differs between the releases.
 
    * -
      - releases 1.0 to 1.2
-     - release 2.0
+     - from release 2.0
    * - ``TRACKER_DEPTH``
      - 201
      - 256
@@ -328,7 +328,9 @@ that depends on the tracker depth, and it differs between the releases.
      - 0 to 201
      - 0 to 256
    * - line rate at the 480 ns round trip
-     - 201/256 of one line every two core cycles
+     - 77.26% of one line every two core cycles over the workload's
+       20,000-cycle window, 98.40% scaled by 256/201, below the bar of 99%
+       (the 1.x line is not signed off)
      - one line every two core cycles
 
 FETCH is the next line whose tracker entry the completion merge reads, and
@@ -336,7 +338,8 @@ RETIRE follows it one cycle later. FETCH is therefore RETIRE + 1 in a cycle at
 the end of which RETIRE advances, and equals RETIRE in any other cycle. In
 every release a line is allocated with at most ``TRACKER_DEPTH`` - 1 entries
 in use, so HEAD - RETIRE never exceeds ``TRACKER_DEPTH``. The rate is measured
-as the specification's section Performance gives it.
+as the specification's section Rate (Release 2.0 full-depth derivative) gives
+it.
 
 OCCUPANCY (register 0x14) reads HEAD - RETIRE in nine bits. It reads 0 after
 a core reset and whenever every accepted line has retired. Its top is reached

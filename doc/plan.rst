@@ -117,7 +117,8 @@ One module is one file, with the instance names below. ``TRACKER_DEPTH`` in
 
 The requirements estimate the block at about 49,000 instances. The first
 synthesis put a depth of 201 nearest that figure (48,974 cells, synth-01), so
-``TRACKER_DEPTH`` is 201 and the line rate scales to 201/256. The RTL as
+``TRACKER_DEPTH`` is 201 and the line rate scales to 201/256 at best (see
+Release 2.0 full-depth derivative, section Rate). The RTL as
 frozen gives 54,313 cells, 14,340 of them registers, and 20 macros at that
 depth (synthesis of release-1.0; the sign-off counts 54,293). The review fixes and the
 pipelining for the routed paths added the difference: registered copies of
@@ -1008,7 +1009,7 @@ The 480 ns round trip is counted as the tracker sees it, from the allocation of 
 entry to its retirement, which is 480 / 0.9398 = 511 core cycles (DR-11). An
 entry held for 511 cycles at one line every two cycles needs 255.5 entries, so
 256 entries sustain the full rate, and a smaller depth scales the rate by
-depth/256.
+depth/256 at most.
 
 The bench's remote model subtracts the specification's ingress-to-flit limit
 of 11 cycles and an acknowledge-to-retire allowance of 5 cycles (DR-11). It
@@ -2309,14 +2310,29 @@ were signed off.
 Rate
 ----
 
+The workload measures ``line_rate_pct`` over a window of 20,000 core cycles
+that starts 1,500 cycles after the writes start, about forty round trips. The
+rate is the lines that each path's remote takes in the window, as a percent of
+one line every two cycles, and the lower of the two paths counts.
+
 Each line lives 509 cycles from allocation to retirement, at 201 and at 256
 alike, so the full rate at the 480 ns round trip needs 254.5 lines in the
-tracker. The admission test is sampled two cycles ahead of the beat. With the
-1.x admission, HEAD - RETIRE at most DEPTH - 4, the workload run at 256 held
-250.57 lines on average (250 in 48% of cycles, 251 in 49%) and measured
-``line_rate_pct`` 98.40 against the locked bar of 99. The plan's estimate of 99.3 to
-99.5% had scaled the 1.x occupancy by the depth and ignored the fixed room of
-four lines, which costs the same entries at any depth.
+tracker. The admission test is sampled two cycles ahead of the beat. The 1.x
+admission, HEAD - RETIRE at most DEPTH - 4, keeps four lines of room against
+RETIRE. Once the tracker is full it therefore admits lines in bursts about
+one round trip apart, and a window of eight round trips or fewer reads high or
+low according to where it starts. Over 20,000 cycles release 1.2 (depth 201)
+reads 77.26%, which is 98.40% scaled by 256/201, below the bar of 99, and the
+long-run rate is 77.0%. A 4,000-cycle window read 77.75% (99.02% scaled). The
+1.x line is not signed off, and ``signoff/pending`` lists the miss.
+
+With the 1.x admission at 256 the workload held 250.57 lines on average (250
+in 48% of cycles, 251 in 49%) and measured ``line_rate_pct`` 98.40 over a
+4,000-cycle window, against the locked bar of 99. The plan's estimate of 99.3
+to 99.5% had scaled the 1.x occupancy by the depth and ignored the fixed room
+of four lines, which costs the same entries at any depth. The table gives the
+admission tests tried at 256, each over the 4,000-cycle window. Release 2.0's
+admission reads 100.00 over 20,000 cycles too.
 
 .. list-table::
    :header-rows: 1
@@ -2348,7 +2364,8 @@ Power
 -----
 
 Power is taken on the workload, which at 256 runs at the full line rate
-instead of 77.75%, so every toggle that follows the lines rises (FD-2). Before
+instead of the 77.75% that release 1.2 read over a 4,000-cycle window, so
+every toggle that follows the lines rises (FD-2). Before
 the layout it was estimated with ``eco/power_estimate_2_0.py`` from release
 1.2's instance power table at TT, which reproduces that release's sign-off
 total of 197.53 mW.
@@ -2429,7 +2446,7 @@ in the simulator and in Verilator.
    * - ``line_rate_pct``
      - 99, unscaled at 256
      - 100.00
-     - 77.75 (99.02 scaled)
+     - 77.26 (98.40 scaled), below the bar
    * - ``peak_rate_pct``
      - 99
      - 100.00
@@ -2446,6 +2463,8 @@ in the simulator and in Verilator.
      - 10 (see Performance)
      - 7
      -
+
+The line rates are over the 20,000-cycle window of section Rate.
 
 The replay and header banks are addressed by G mod 256, so every row is used
 in rotation at any depth. At 256 the newest write lands in the row of the line
