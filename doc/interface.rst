@@ -383,8 +383,9 @@ table entry. At most eight regions are streamed and not yet done at any time.
 Regions are offered only while both paths are live and ``CTRL.RESYNC_EN`` is 1,
 in no promised order. A done counts only for a region that the engine has taken
 and whose table entry is still held. Any other done is ignored and sets
-ERROR.RGN_DONE. A flagged region is offered again after its done (see Ordering
-and collisions).
+ERROR.RGN_DONE. A region in which a line completes, or which is marked, while the
+engine holds it is offered again after its done, also when a LOG_CLEAR came
+during the copy (see Ordering and collisions).
 
 
 Flits
@@ -584,16 +585,17 @@ Replay and header slots
     row of the line just retired.
 
 Dirty-log words
-    Mark walkers A and B, the resync walker's scan and clears, and the sweeps
-    share the eight banks. A sweep has the banks to itself, and marks and clears
-    requested during it are applied after it. Otherwise the order in which one
-    bank serves its requests is free, and each mark or clear of a word is
-    atomic. These outcomes hold whatever the order:
+    Mark walkers A and B, the resync walker's scan and its clears and sets on
+    release, and the sweeps share the eight banks. A sweep has the banks to
+    itself, and marks, clears and sets requested during it are applied after
+    it. Otherwise the order in which one bank serves its requests is free, and
+    each mark, clear or set of a word is atomic. These outcomes hold whatever
+    the order:
 
     - Marks from both paths of the same word or region all take effect.
     - A mark of region r requested after the copy engine has taken r, or after
       r's release, leaves r's bit set after that release. It either flags the
-      entry or is applied after the clear.
+      entry, whose release then sets the bit, or is applied after the clear.
     - A mark or a write of region r while r waits at the offer sets no flag,
       because the copy reads r after the engine takes it. A line that retires
       before the take is in that copy, and one still outstanding flags the
@@ -602,7 +604,8 @@ Dirty-log words
       that it misses is found on the next pass. A region that it reads just
       before its release may be offered once more, which costs one copy and
       loses nothing.
-    - A clear or sweep of a bank empties that bank's mark filter.
+    - A clear or sweep of a bank empties that bank's mark filter. A set from
+      the resync walker leaves it as it is.
 
 Sweeps
     A LOG_CLEAR written while a sweep runs restarts the sweep from word 0 with
@@ -612,7 +615,10 @@ Sweeps
     line's second beat. A mark requested at a later edge than the one that
     accepts the LOG_CLEAR write is applied after the sweep and stays set. One
     requested at that edge or before may be applied ahead of the sweep and
-    then cleared by it.
+    then cleared by it. The sweep also clears the bit of a region whose table
+    entry is still held. If that entry is flagged, before or after the
+    LOG_CLEAR, its release waits for the end of the sweep and sets the bit
+    again, so the region is offered again after its done.
 
 Configuration written while traffic runs
     - WINDOW_BASE applies to lines allocated in or after the core cycle in which
@@ -638,7 +644,8 @@ Dones
     has taken the region. Its hold point is HEAD in the cycle after the done
     is on ``mesh_rgn_done``. The entry is released in cycle R, the cycle after
     the first one in which RETIRE has reached the hold point, and in R the log
-    takes the clear of an unflagged region. R is not visible at the ports. A
+    takes the release's request, a clear for an unflagged region and a set for
+    a flagged one. R is not visible at the ports. A
     second done for the same region, or a done for a region that waits at the
     offer, has this outcome.
 
@@ -647,7 +654,7 @@ Dones
        :widths: 28 36 36
 
        * - done on ``mesh_rgn_done``
-         - release 1.1
+         - from release 1.1
          - release 1.0
        * - second done, up to R - 2
          - taken as the first, the wait restarts from a new hold point

@@ -33,7 +33,8 @@ Function and data flow
 - The sideband receivers turn 32-bit path-state messages into path events.
 - When a path is lost, its mark walker marks the region of each outstanding line
   in the dirty log. While both paths are live, the resync walker streams dirty
-  regions on ``mesh_rgn`` and clears each one when its copy completes.
+  regions on ``mesh_rgn`` and clears each one when its copy completes, unless
+  the region was written during the copy.
 - Configuration and status registers are reached over AXI4-Lite on
   ``clk_div2``.
 
@@ -483,21 +484,23 @@ The log holds 2^17 bits in 2,048 words of 64 bits. Region r is in word
 w = r[16:6], bit r[5:0], bank w[2:0] and bank address w[10:3]. Each of the
 eight banks performs one read or one write per cycle. A mark is a
 read-modify-write that sets one bit, and a clear is one that resets one bit.
-Each word's read-modify-write is atomic, with forwarding between back-to-back
-operations on one word.
+The resync walker's release request is a clear, or a set of the same form for
+a flagged entry. Each word's read-modify-write is atomic, with forwarding
+between back-to-back operations on one word.
 
 Each bank remembers the last region it marked, and a mark of that region skips
 the read-modify-write, so the backlog walk runs at one entry per cycle. A clear
 or a sweep that reaches the bank empties that filter, because otherwise a region
-cleared in between would not be marked again. Every mark request, filtered or
+cleared in between would not be marked again. A set from the resync walker
+clears no bit and leaves the filter as it is. Every mark request, filtered or
 not, is reported to the resync walker.
 
 A core reset sweeps the log to all ones, and the LOG_CLEAR command sweeps it to
 zeros. A sweep writes all eight banks in parallel and takes 256 cycles. The
 writes of a LOG_CLEAR sweep start in the cycle after the busy flag rises, once
 no read-modify-write is in flight, so the flag is up for at least 257 cycles. A
-LOG_CLEAR during a sweep restarts it from word 0 with zeros. Marks and clears
-requested during a sweep are held and applied after it.
+LOG_CLEAR during a sweep restarts it from word 0 with zeros. Marks, clears and
+sets requested during a sweep are held and applied after it.
 
 Resync walker
 -------------
@@ -535,28 +538,36 @@ before then is already in the region that the copy reads, and one still
 outstanding at the take flags the entry when it retires, which also covers the
 lines of a mark. The entry is
 released once done is set and RETIRE has reached hold_G, that is once all
-lines allocated before the done have retired. On release the log bit is cleared
-only if the flag is clear. A flagged region stays dirty and is streamed again on
-a later pass (R1, DR-3). A mark report in the cycle of the release still
-counts and keeps the bit set.
+lines allocated before the done have retired.
 
-The release is decided a cycle ahead, so that the clear request and its region
-come from flops. In the first cycle in which RETIRE has reached hold_G, the
-entry's pass flop is set, and in the next cycle, the release cycle, the clear
-is requested and the entry is freed. A done for the entry that is on
-``mesh_rgn_done`` in the cycle in which the pass flop would be set holds it
-clear, because the registered done reaches the table only in the release
-cycle (RS-1). That comparison of the port with the table feeds the pass flops
-and nothing else, so the path from the port to the log's clear request is not
-lengthened.
+Each release of an entry sends the log a request for its region. An unflagged
+entry clears the region's bit. A flagged entry sets it, so the region is
+streamed again on a later pass (R1, DR-3), also when a LOG_CLEAR swept the bit
+to 0 while the engine held the region. The set is a read-modify-write of the
+same form as a clear. It waits for the log as a clear does and holds off the
+scan and both mark walkers in the same way, but it leaves the bank's mark
+filter as it is. The log refuses a clear of the region that its mark report
+names in the same cycle, and in the next cycle, once that report has set the
+entry's flag, the request is a set. This is release 2.1's rule (see Release
+2.1).
+
+The release is decided a cycle ahead, so that the request and its region come
+from flops. In the first cycle in which RETIRE has reached hold_G, the entry's
+pass flop is set, and in the next cycle, the release cycle, the request is
+made. The entry is freed in the cycle in which the log takes it. A done for
+the entry that is on ``mesh_rgn_done`` in the cycle in which the pass flop
+would be set holds it clear, because the registered done reaches the table
+only in the release cycle (RS-1). That comparison of the port with the table
+feeds the pass flops and nothing else, so the path from the port to the log's
+request is not lengthened.
 
 The walker reads the log one word at a time. The log registers the request
 and reads the bank in the first cycle that no read-modify-write needs it, and
 the word reaches the walker five or more cycles after the request. The walker
 keeps up to two words in flight and drops the words that follow one with set
-bits, so a pass over a clean log takes about 2.5 cycles a word. A clear waits
-while a scan read is between its request and the bank output, because the
-walker masks the word with its table as the word arrives.
+bits, so a pass over a clean log takes about 2.5 cycles a word. A clear or a
+set waits while a scan read is between its request and the bank output,
+because the walker masks the word with its table as the word arrives.
 
 A done counts only for an entry whose region the copy engine has taken, as
 marks and retires do. A done for a region that is not in the table, or whose
@@ -1405,6 +1416,12 @@ five minutes, even with a single fault, so it is cut down. It leaves out
   and more than one resync entry,
 - the length of a sweep, which it takes as one word,
 - back-pressure on ``mesh_cpl``, RESYNC_EN, WINDOW_BASE and second dones.
+
+Both models release a flagged resync entry with no request to the log, as
+releases up to 2.0.1 do, and the pipeline model's data property counts only
+the marks since the last LOG_CLEAR. Neither therefore covers release 2.1's set
+on release, and a flag held across a LOG_CLEAR is left to the bench run
+``flag_across_clear``.
 
 What the models decide
 ----------------------
