@@ -9,13 +9,28 @@ on the north edge. These notes give what the chiplet around it must provide and
 what it receives. The ports and registers are specified in Sunward-MRU ports
 and registers, and the design in the Sunward-MRU specification.
 
-The block is signed off. Figures below come from the release layout and its
-clean ``make signoff`` run, release-1.0 (commit e08b0f2), unless a row names
-another run. They are to be updated when the layout changes. The sign-off
-gives SIGNOFF PASS on release-1.0, with all 28 of its applicable checks
-passing, the static IR drop among them (see Power). Every project check that
-``make signoff`` runs after it passes on the same layout, and each of their bad
-cases fails as it must. These are the four-state simulations, scan flush,
+Release 2.1 is the release for integration. It is the full-depth derivative,
+with 256 tracker entries per path, laid out afresh from synthesis in the
+outline, keep-out, pins and supply grid of every earlier release, and judged by
+its own configuration, ``sunward_mru-d256``, in ``make signoff`` (see Release
+2.1 below).
+
+Releases 1.0 to 1.2, the 1.x line at 201 tracker entries, are no longer signed
+off. All three release a flagged resync entry without setting its region's bit,
+so a region written while the copy engine held it is not offered again if a
+LOG_CLEAR came during the copy. At the 480 ns round trip release 1.2 reads
+77.26% of the line rate over the testbench's 20,000-cycle window, 98.40% scaled
+by 256/201, below the bar of 99%. Their sections below describe them as
+released.
+
+Figures below come from release 1.0's layout and its clean ``make signoff``
+run, release-1.0 (commit e08b0f2), unless a row names another run. The
+outline, pins, keep-out and supply grid are the same in every release, and the
+other figures are to be updated from release 2.1's sign-off. On release-1.0 the
+sign-off gave SIGNOFF PASS, with all 28 of its applicable checks passing, the
+static IR drop among them (see Power). Every project check that ``make
+signoff`` ran after it passed on the same layout, and each of their bad cases
+failed as it must. These are the four-state simulations, scan flush,
 reset state on the routed netlist, the crossing and clock tree reports at SS
 and FF, and the views check. The clock tree report measures 57.9 ps of
 ``clk_core`` skew at SS and 51.8 ps at FF, SRAM clock pins included, against
@@ -23,14 +38,13 @@ and FF, and the views check. The clock tree report measures 57.9 ps of
 The ingress proof, the floorplan check and the equivalence target run in CI
 and were not part of this run.
 
-Release 1.1, the functional ECO described below, is signed off too, by its
-own configuration in the clean ``make signoff`` of ``runs/release-1.1.rst``,
-which rebuilt release 1.0 as well. The other figures in these notes are
-release 1.0's, and release 1.1's differ from them only as that section says.
-Release 1.2, the recovery ECO on release 1.1 described below, is signed off
-by its own configuration in the clean ``make signoff`` of
+Release 1.1, the functional ECO described below, was signed off by its own
+configuration in the clean ``make signoff`` of ``runs/release-1.1.rst``, which
+rebuilt release 1.0 as well. Its figures differ from release 1.0's only as its
+section says. Release 1.2, the recovery ECO on release 1.1 described below,
+was signed off by its own configuration in the clean ``make signoff`` of
 ``runs/release-1.2.rst``, which judged releases 1.0 and 1.1 again with the
-same figures. Release 2.0, the full-depth derivative described below, is laid
+same figures. Release 2.0, the full-depth derivative described below, was laid
 out afresh and signed off by its own configuration in the clean ``make
 signoff`` of ``runs/release-2.0.rst``.
 
@@ -83,7 +97,8 @@ Release 1.2
 ===========
 
 Release 1.2 is release 1.1's routed layout with a functional ECO of the
-ingress, signed off by the clean run of ``runs/release-1.2.rst``. For the chip
+ingress, signed off at its release by the clean run of
+``runs/release-1.2.rst``. For the chip
 team it changes this.
 
 - Function. ``mesh_wr_ready`` is low from edge E, at which a core reset takes
@@ -163,6 +178,35 @@ views with release 1.2's. The LEF, obstructions included, and the pin order
 came out identical, the constraint files are the same files, and the boundary
 constraints hold the same commands and objects, with values that follow the
 layout's clock arrivals (by up to 16.6 ps in func at SS).
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0.1's RTL with one change to the resync walker,
+synthesized and laid out afresh in the same outline, keep-out, pins, pin order
+and supply grid, and judged by ``sunward_mru-d256``. It is a drop-in for
+release 2.0.1 in the same chiplet floorplan. For the chip team it changes this.
+
+- Function. A region in which a line completes, or which is marked, while the
+  copy engine holds it is offered again on ``mesh_rgn`` after its done, also
+  when software writes LOG_CLEAR during the copy (the ports and registers
+  document, section Region stream). Releases 1.0 to 2.0.1 do not offer such a
+  region again once a LOG_CLEAR came during its copy. No other behaviour at
+  the ports changes.
+- Layout. Placement, clock tree and routing are new, so the Liberty arcs, the
+  clock arrivals that the boundary constraints add to the core budgets, the
+  divider gate's arrival that the block constraints add to the divided
+  budgets, the scan chains, the power and the static drop are release 2.1's
+  own. Release 2.1's views and its ``sunward_mru.scan_chains.txt`` must be
+  used.
+- Checks. ``make port_budget_report`` checks on the routed layout that every
+  divided port is held to its budget from the ``clk_core`` pin (see Hand-off
+  views), and the structure waiver for unread sideband inputs covers only
+  bits 27 to 0 of ``pa_sb_data`` and ``pb_sb_data``.
+
+It does not change the outline and pins of the LEF, the pin order, the clocks
+and their sources, the resets, the port budgets, the supply grid or the SRAM
+views.
 
 Pins
 ====
@@ -247,11 +291,13 @@ Resets
 ======
 
 ``rst_core_n``, ``rst_div2_n`` and ``rst_div4_n`` are active low and
-asynchronous at the pins. Each is synchronized in its own domain, so a domain
-enters reset 2 to 3 of its clock cycles after its pin falls and leaves it 4 to
-5 cycles after the pin rises. The resets may be released in any order, and each
-domain can be reset alone. In shift mode the functional resets are held
-inactive.
+asynchronous at the pins. Each is synchronized in its own domain. The div2
+and div4 domains enter reset 2 to 3 of their clock cycles after the pin falls.
+The core enters reset only on a div4 edge, the first one 2 or more core cycles
+after ``rst_core_n`` falls (2 to 6 core cycles). Each domain leaves reset 4 to
+5 of its clock cycles after its pin rises. The resets may be released in any
+order, and each domain can be reset alone. In shift mode the functional resets
+are held inactive.
 
 At power-up:
 

@@ -2079,7 +2079,8 @@ release 1.2 in the same chiplet floorplan. Make builds it in a copy,
 ``eco/bench_2_0.patch``. The copy is laid out as the flow variant ``d256``
 with ``flow/config_d256.mk`` and judged by ``signoff/sunward_mru_d256.toml``,
 the variant ``sunward_mru-d256`` of the block, so the locked limits apply in
-full. The 1.x line stays as it is, buildable and signed off.
+full. The 1.x line stays buildable, and it is no longer signed off (see
+Release 2.1).
 
 RTL at depth 256
 ----------------
@@ -2712,3 +2713,43 @@ locked ``loss_regions`` and ``mark_queue_backlog`` on either walker, so release
 dirty log and egress differ from the derivative's only in the depth, but its
 admission differs, and the walker-live proof was run on the derivative's copy
 alone, so in release 1.2 that survivor stays settled by reasoning.
+
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0.1 with the resync walker's release rule changed,
+laid out afresh from synthesis in the same outline, keep-out, pins and supply
+grid. Make builds it in the same copy, ``build/d256/src``, which takes
+``eco/rtl_2_1_flag.patch`` after ``eco/rtl_2_0_admission.patch`` and
+``eco/bench_2_1.patch`` after ``eco/bench_2_0_1.patch``, and judges it with
+``signoff/sunward_mru_d256.toml``.
+
+- Release rule. A flagged table entry sets its region's bit on release,
+  through the walker's request port to the log (``clear_set`` beside
+  ``clear_valid`` and ``clear_region``), as section Resync walker gives it. In
+  releases 1.0 to 2.0.1 a flagged entry is released with no request and
+  leaves the bit as the log holds it. A LOG_CLEAR while the copy engine holds
+  the region has then swept the bit to 0, so a region written during its copy
+  is never offered again, and one replica can keep copy data older than those
+  writes while the log is clean. ``+test=flag_across_clear``
+  (``eco/bench_2_1.patch``) holds a copy's done across a LOG_CLEAR while lines
+  of the region are written and complete, and requires the region to be
+  offered again after the done.
+- Port budgets. The correction of the divided port budgets is computed in the
+  constraints themselves, and ``make port_budget_report`` checks it (section
+  Port budgets).
+- Structure waiver. The entry that allows unread sideband inputs names
+  ``pa_sb_data[27:0]`` and ``pb_sb_data[27:0]`` bit by bit, in every sign-off
+  configuration, so a sideband whose code bits 31 to 28 go unread fails the
+  structure check. The sign-off fault ``sideband_code_unread`` of release
+  2.1's configuration moves the loads of ``pa_sb_data[31]`` to bit 30 on the
+  routed layout, and the structure check must name the unread input.
+
+The set is formed from the walker's flops, as the clear request is, and adds
+no pipeline stage. Every other behaviour of the walker and the log stays, and
+so does the logic listed for a later RTL release.
+
+Releases 1.0 to 1.2 are no longer signed off. All three keep the flag fault
+above, and at depth 201 the 1.x admission misses the rate bar (section Rate).
+Sunward-MRU release history lists where their sign-off targets ran.

@@ -1,15 +1,34 @@
-========================
-Releases of the 1.x line
-========================
+===========================
+Sunward-MRU release history
+===========================
 
 The 1.x line is Sunward-MRU with 201 tracker entries per path, the depth whose
-first synthesis came nearest the instance estimate, so at the 480 ns round trip
-it sustains 201/256 of the line rate. Three releases of it are signed off.
-Release 1.0 is laid out from the frozen RTL, and each later release is a
-functional ECO on the routed layout of the release before it. The RTL, bench
-and scripts of release 1.0 are unchanged in this checkout, and every later
-release's RTL, bench and proof changes are patches in ``eco/`` that make
-applies to a copy, so all three stay buildable and signed off.
+first synthesis came nearest the instance estimate. Release 1.0 is laid out
+from the frozen RTL, and each later release is a functional ECO on the routed
+layout of the release before it. The RTL, bench and scripts of release 1.0 are
+unchanged in this checkout, and every later release's RTL, bench and proof
+changes are patches in ``eco/`` that make applies to a copy, so all three stay
+buildable.
+
+Releases 1.0, 1.1 and 1.2 are no longer signed off. Two faults stand in them,
+and they are not mended or laid out again.
+
+- A flagged resync entry is released with no request to the log. If a
+  LOG_CLEAR comes while the copy engine holds the region, the sweep has
+  cleared its bit, so a region written during its copy is never offered
+  again, and the replicas can differ while the log is clean. All three
+  releases have it.
+- At the 480 ns round trip release 1.2 reads 77.26% of the line rate over the
+  testbench's 20,000-cycle window, 98.40% scaled by 256/201, below the bar
+  of 99%. The 1.x admission keeps four lines of room against RETIRE
+  (HEAD - RETIRE at most ``TRACKER_DEPTH`` - 4), so a full tracker admits
+  lines in bursts about one round trip apart, and the long-run rate is 77.0%.
+  Every 1.x release has this admission at depth 201. ``signoff/pending``
+  lists release 1.2's rate goal with its figure.
+
+Their sign-off targets, ``make signoff_1_0``, ``signoff_1_1`` and
+``signoff_1_2``, ran at the release commits below (``e08b0f2``, ``a792edb`` and
+``da1e4c9``). They stay in the Makefile, outside ``make signoff`` and CI.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +53,9 @@ applies to a copy, so all three stay buildable and signed off.
 
 The 2.x line is the full-depth derivative, at 256 tracker entries, built from
 release 1.2's RTL with the patches of ``eco/d256.mk`` and judged by
-``signoff/sunward_mru_d256.toml``. Its figures and how it is built are in the
-README and in the specification's sections on release 2.0 and release 2.0.1.
+``signoff/sunward_mru_d256.toml``. ``make signoff`` builds and judges its newest
+release. Its figures and how it is built are in the README and in the
+specification's sections on releases 2.0, 2.0.1 and 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -56,6 +76,13 @@ README and in the specification's sections on release 2.0 and release 2.0.1.
        settled (``mark_queue_backlog``, ``occupancy_top``, the walker-live
        proof and the pipeline model with release 2.0's admission)
      - ``runs/release-2.0.1.rst``
+   * - 2.1
+     - not yet released
+     - a flagged resync entry sets its region's bit on release, a check of
+       the divided port budgets, and the sideband structure waiver named bit
+       by bit, laid out afresh from synthesis in the same outline, keep-out,
+       pins and supply grid
+     - not yet recorded
 
 The review cases named here are those of the Sunward-MRU design review.
 
@@ -155,15 +182,52 @@ What release 1.2 changes against 1.1:
   and SRAM views are those of release 1.1.
 
 
-Targets and results
-===================
+Release 2.1
+===========
+
+Release 2.1 is release 2.0.1's RTL with ``eco/rtl_2_1_flag.patch``, synthesized
+and laid out afresh in the same outline, keep-out, pins and supply grid, and
+judged by ``signoff/sunward_mru_d256.toml``. ``make signoff`` builds it in the
+derivative's copy, which takes the patch after ``eco/rtl_2_0_admission.patch``,
+with ``eco/bench_2_1.patch`` after release 2.0.1's bench patch.
+
+What release 2.1 changes against 2.0.1:
+
+- function: a flagged resync entry sets its region's bit in the log on
+  release, through the walker's request port (``clear_set`` beside
+  ``clear_valid`` and ``clear_region``), so a region written while the copy
+  engine held it is offered again after its done even when a LOG_CLEAR came
+  during the copy. A clean entry clears the bit as before. The set waits for
+  the log like a clear, holds off the scan and the mark walkers, and leaves
+  the bank's mark filter alone. The bench run ``flag_across_clear`` covers it
+  (the specification, section Release 2.1),
+- constraints: ``constraints/func.sdc`` propagates the clocks itself before it
+  measures the divider gate's arrival, once the clock tree is built, and stops
+  with an error if no arrival reaches the gate. ``make port_budget_report``, in
+  the layout checks at SS and FF with its bad case
+  ``tests/cases/port_budget_no_correction``, holds every divided input
+  minimum to minus the gate's late arrival and every output maximum to the
+  budget plus it (the specification, section Port budgets),
+- sign-off configuration: the structure waiver for unread sideband inputs names
+  ``pa_sb_data[27:0]`` and ``pb_sb_data[27:0]`` bit by bit, so a sideband whose
+  code bits 31 to 28 go unread fails the structure check, and the fault
+  ``sideband_code_unread`` shows it,
+- the layout: synthesis, placement, clock tree, scan chains and routing are
+  new. Outline, keep-out, pins and pin order, clock sources, resets, budgets,
+  supply grid and SRAM views are those of release 2.0.1.
+
+
+Targets and results of the 1.x line
+===================================
 
 Release 1.2's figures are from the clean ``make signoff`` at commit ``f97baf9``,
 released as ``da1e4c9`` (``runs/release-1.2.rst``). Those of releases 1.0 and
 1.1 are from the clean run at ``a792edb`` (``runs/release-1.1.rst``), which the
 1.2 run reproduced to the last digit. Each figure comes from the sign-off run
 ``full`` of its release, or from the project's own checks of that run on its
-parasitics.
+parasitics, except the line rate. That is the locked testbench's figure over
+its 20,000-cycle window, where the release runs had read 77.75% (99.02%
+scaled) over a 4,000-cycle window.
 
 .. list-table::
    :header-rows: 1
@@ -244,8 +308,8 @@ parasitics.
      - the same
    * - line rate at the 480 ns round trip
      - 99% of one line every two cycles, scaled by depth/256
+     - 77.26% at depth 201, 98.40% scaled, below the bar
      - the same
-     - 77.75% at depth 201, 99.02% scaled
      - the same
    * - peak rate, short round trip
      - 99%
@@ -309,7 +373,10 @@ the project's own checks on that layout: the four-state simulations, scan flush,
 reset state on the routed netlist, the crossing and clock tree reports at SS and
 FF, the touched paths' slack, and the views check, each with its failing case.
 Up to release 1.2 one ``make signoff`` did all three, and the release records
-name it so. ``make signoff_all`` now runs the three with release 2.0.
+name it so. These targets signed each release off at its release commit. They
+run outside ``make signoff`` and CI, and the layouts they build keep both
+faults of the 1.x line. ``make signoff`` (``signoff_2_0``) builds the newest
+release of the 2.x line with ``make layout_2_0`` and judges it.
 
 At release 1.2, ``make ci`` passed on a clean clone with an empty HOME and no
 other environment than PATH in 11 minutes (631 s) at the release commit
