@@ -70,11 +70,11 @@ picture_2_0:
 # eco/bench_2_1.patch add, in the simulator on the copy, and each planted
 # fault in a copy of its own, where the run must fail with its message. The
 # sign-off runs them too, as extra benches and as faults.
-D256_NEW_RUNS   = full_ring_unaliased mark_queue_backlog occupancy_top flag_across_clear
+D256_NEW_RUNS   = full_ring_unaliased mark_queue_backlog occupancy_top flag_across_clear mark_after_clear
 D256_FAULT_DIR  = $(D256_DIR)/faults
 D256_FAULTS     = mark_queue_overwrite_a:mark_queue_backlog mark_queue_overwrite_b:mark_queue_backlog \
                   occupancy_field_narrow:occupancy_top walker_stale_read:full_ring_unaliased \
-                  flag_release_no_set:flag_across_clear
+                  flag_release_no_set:flag_across_clear filter_kept_after_clear:mark_after_clear
 
 .PHONY: bench_2_0_1 bench_2_0_1_bad bench_2_0_1_on_1_2
 

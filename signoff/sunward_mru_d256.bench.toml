@@ -62,15 +62,18 @@ patch = "tests/cases/occupancy_field_narrow/rtl.patch"
 command = "make --no-print-directory -C build/d256/src bench BENCH_RUNS=occupancy_top"
 says = "occupancy_top FAIL"
 
-# RELEASE 2.1 RUN
-# eco/bench_2_1.patch adds flag_across_clear to the copy, after release 2.0.1's
-# patch. A region written while the copy engine holds it across a LOG_CLEAR
-# must be offered again after its done, in both orders of the lines and the clear.
+# RELEASE 2.1 RUNS
+# eco/bench_2_1.patch adds flag_across_clear and mark_after_clear to the copy,
+# after release 2.0.1's patch. In flag_across_clear a region written while the
+# copy engine holds it across a LOG_CLEAR must be offered again after its done,
+# in both orders of the lines and the clear. mark_after_clear answers the
+# mutant that survived release 2.1's draw: a region written in a loss after its
+# entry was released with a clear must be marked again and offered.
 [[extra_bench]]
 top = "sunward_mru_tb"
 files = ["build/d256/src/model/mru_ref_model.sv", "build/d256/src/tb/mru_remote_model.sv",
          "build/d256/src/tb/sunward_mru_tb.sv"]
-plusargs = ["+test=flag_across_clear"]
+plusargs = ["+test=flag_across_clear", "+test=mark_after_clear"]
 
 # The walker without the release 2.1 mend, as in releases 2.0.1 and 1.2: a
 # flagged entry is released with no request to the log, and its region, whose
@@ -80,3 +83,11 @@ name = "flag_release_no_set"
 patch = "tests/cases/flag_release_no_set/rtl.patch"
 command = "make --no-print-directory -C build/d256/src bench BENCH_RUNS=flag_across_clear"
 says = "flag_across_clear FAIL"
+
+# The survivor planted in bank 2: a clear of the bank leaves its mark filter
+# holding the region, and the next mark of that region is skipped as a repeat.
+[[fault]]
+name = "filter_kept_after_clear"
+patch = "tests/cases/filter_kept_after_clear/rtl.patch"
+command = "make --no-print-directory -C build/d256/src bench BENCH_RUNS=mark_after_clear"
+says = "mark_after_clear FAIL"
