@@ -35,10 +35,12 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # from its gate output. Once the tree is built, the gate's late arrival at this corner is
 # added to every divided output maximum and taken off every divided input minimum, so no
 # budget is loosened. The sign-off propagates the clocks only after reading this file, so
-# they are propagated here before the delay is measured. With ideal clocks it is 0.
+# they are propagated here before the delay is measured. With ideal clocks, as before the
+# tree or in an early sign-off, it is 0.
 proc source_delay {clock} {
   if {![info exists ::clock_tree_built] || !$::clock_tree_built} { return 0.0 }
   foreach master [all_clocks] { set_propagated_clock $master }
+  if {![get_property [get_clocks clk_core] is_propagated]} { return 0.0 }
   set pin [lindex [get_property [get_clocks $clock] sources] 0]
   set delay [get_property $pin arrival_max_rise]
   if {![string is double -strict $delay] || $delay <= 0.0} {
