@@ -127,6 +127,141 @@ proc insert_sram_delays {block aims} {
   }
 }
 
+# CORE TREE BALANCE
+# The clk_core root stands east of the keep-out, and its wire to the west
+# branch runs round it. Routed, that wire came out slower than the tree
+# builder's estimate: on release 2.1's first layout the west branch's
+# earliest register was clocked 33 to 39 ps after the other branches'
+# earliest at SS, and the domain's skew read 79.7 ps at SS and 82.8 ps at FF
+# against 80. Each other first-level branch whose earliest sink leads the
+# latest branch's earliest by more than 20 ps gets a delay buffer ahead of
+# it, sized by the delay it adds to bring that lead to 15 ps. Arrivals are
+# the late ones at SS.
+proc tree_sinks {cell} {
+  set sinks {}
+  set todo [list $cell]
+  while {[llength $todo]} {
+    set todo [lassign $todo name]
+    set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set load [get_cells -of_objects $pin]
+      if {[regexp {^(BUF|INV)} [get_property $load ref_name]]} {
+        lappend todo [get_full_name $load]
+      } else {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}
+
+proc branch_delays {} {
+  set select [get_pins -of_objects [get_cells u_clock_reset.u_mux_core.u_select] -filter "direction == output"]
+  set roots [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $select] -filter "direction == input"]]
+  if {[llength $roots] != 1} {
+    utl::error FLW 952 "the core clock select drives [llength $roots] cells, not one tree root"
+  }
+  set output [get_pins -of_objects $roots -filter "direction == output"]
+  set earliest [dict create]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set branch [get_full_name [get_cells -of_objects $pin]]
+    set times [lmap sink [tree_sinks $branch] {get_property $sink arrival_max_rise}]
+    dict set earliest $branch [tcl::mathfunc::min {*}$times]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $earliest]]
+  set delays {}
+  dict for {branch time} $earliest {
+    set lead [expr {$latest - $time}]
+    utl::report [format "Core branch %s: earliest sink %.1f ps, %.1f ps before the latest branch's" $branch $time $lead]
+    if {$lead > 20.0} {
+      lappend delays $branch [expr {$lead - 15.0}]
+    }
+  }
+  return $delays
+}
+
+# The divider's phase registers hang on the clk_core tree ahead of the core
+# select, 10 to 19 ps before the earliest register behind it once the
+# branches are balanced. Their path is shorter, so it carries less derate,
+# and the late arrival alone hides most of that lead. Each clk_core register
+# that is not behind the select and leads the earliest one there by more
+# than 5 ps, midway between early and late arrival, gets a delay buffer
+# beside its clock pin, sized to bring it level.
+proc middle {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+proc insert_register_delays {block} {
+  set select [get_pins -of_objects [get_cells u_clock_reset.u_mux_core.u_select] -filter "direction == output"]
+  set behind [dict create]
+  foreach root [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $select] -filter "direction == input"]] {
+    foreach sink [tree_sinks [get_full_name $root]] {
+      dict set behind [get_full_name $sink] [middle $sink]
+    }
+  }
+  # A few pins of odd arrival are left out of the level.
+  set earliest [lindex [lsort -real [dict values $behind]] 20]
+  set divided {}
+  foreach clock {clk_div2 clk_div4} {
+    foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+      lappend divided [get_full_name $cell]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set sizes {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L
+             BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+  foreach cell [all_registers -clock [get_clocks clk_core] -cells] {
+    set name [get_full_name $cell]
+    set pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+    if {$name in $divided || [llength $pin] != 1 || [dict exists $behind [get_full_name $pin]]} {
+      continue
+    }
+    set before [middle $pin]
+    utl::report [format "Core register %s ahead of the select: %.1f ps, level behind it %.1f ps" $name $before $earliest]
+    if {$earliest - $before <= 5.0} {
+      continue
+    }
+    set place [[$block findInst $name] getLocation]
+    set location [list [expr {double([lindex $place 0]) / $dbu - 1.0}] [expr {double([lindex $place 1]) / $dbu}]]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin -location $location \
+                  -buffer_name core_register_delay -net_name core_register_delay]
+    set inst [$block findInst [get_full_name $buffer]]
+    set choices {}
+    foreach size $sizes {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      lappend choices [list [expr {abs([middle $pin] - $earliest)}] $size]
+    }
+    set size [lindex [lsort -real -index 0 $choices] 0 1]
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    utl::report [format "Core register %s: %s, now %.1f ps against %.1f ps before and %.1f ps behind the select" \
+                   $name $size [middle $pin] $before $earliest]
+  }
+}
+
+proc insert_branch_delays {block delays} {
+  set dbu [$block getDbUnitsPerMicron]
+  set sizes {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+             BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+  dict for {branch wanted} $delays {
+    set pin [get_pins -of_objects [get_cells $branch] -filter "direction == input"]
+    set before [get_property $pin arrival_max_rise]
+    set location [[$block findInst $branch] getLocation]
+    set location [list [expr {double([lindex $location 0]) / $dbu - 1.0}] [expr {double([lindex $location 1]) / $dbu}]]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins $pin -location $location \
+                  -buffer_name core_branch_delay -net_name core_branch_delay]
+    set inst [$block findInst [get_full_name $buffer]]
+    set choices {}
+    foreach size $sizes {
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      lappend choices [list [expr {abs([get_property $pin arrival_max_rise] - $before - $wanted)}] $size]
+    }
+    set size [lindex [lsort -real -index 0 $choices] 0 1]
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    utl::report [format "Core branch %s: %s adds %.1f ps against %.1f ps wanted" $branch $size \
+                   [expr {[get_property $pin arrival_max_rise] - $before}] $wanted]
+  }
+}
+
 # REPAIR ROUND
 # Slew and capacitance are repaired first, then setup and hold. Fillers
 # leave, so that new and resized cells find room. Every net whose pins
@@ -134,12 +269,16 @@ proc insert_sram_delays {block aims} {
 # again; the rest keep theirs. A rerouted net can break a limit again, so
 # rounds repeat until the extracted layout is clean, at most five times (on
 # route-05 three rounds left one pin over the slew limit).
-proc repair_round {block round aims} {
+proc repair_round {block round aims {branches {}}} {
   set pins_before [net_pins $block]
   set places_before [cell_places $block]
 
   remove_fillers
   global_route -start_incremental
+  if {[llength $branches]} {
+    insert_branch_delays $block $branches
+    insert_register_delays $block
+  }
   insert_sram_delays $block $aims
   repair_design -slew_margin 10 -cap_margin 10
   set extra [expr {[info exists ::env(ECO_REPAIR_ARGS)] ? $::env(ECO_REPAIR_ARGS) : ""}]
@@ -199,10 +338,12 @@ proc repair_round {block round aims} {
 set start [misses]
 report_misses "before repair" $start
 set result $start
+set branches [branch_delays]
 set aims [sram_clock_delays]
-for {set round 1} {$round <= 5 && (![clean $result] || [llength $aims])} {incr round} {
-  repair_round $block $round $aims
+for {set round 1} {$round <= 5 && (![clean $result] || [llength $aims] || [llength $branches])} {incr round} {
+  repair_round $block $round $aims $branches
   set aims {}
+  set branches {}
   set result [misses]
   report_misses "after round $round" $result
 }
