@@ -25,8 +25,8 @@ released.
 
 Figures below come from release 1.0's layout and its clean ``make signoff``
 run, release-1.0 (commit e08b0f2), unless a row names another run. The
-outline, pins, keep-out and supply grid are the same in every release, and the
-other figures are to be updated from release 2.1's sign-off. On release-1.0 the
+outline, pins, keep-out and supply grid are the same in every release. Release
+2.1's own figures are in its section below and in the README. On release-1.0 the
 sign-off gave SIGNOFF PASS, with all 28 of its applicable checks passing, the
 static IR drop among them (see Power). Every project check that ``make
 signoff`` ran after it passed on the same layout, and each of their bad cases
