@@ -25,20 +25,20 @@ sunward_mru-d256,bench_line_rate_pct,100
 sunward_mru-d256,bench_path_down_to_last_flit_cycles,7
 sunward_mru-d256,bench_peak_rate_pct,100
 sunward_mru-d256,bench_tracker_depth,256
-sunward_mru-d256,cell_area_um2,11492
+sunward_mru-d256,cell_area_um2,11918.1
 sunward_mru-d256,core_area_um2,60063
 sunward_mru-d256,die_area_um2,61141.7
 sunward_mru-d256,excepted_endpoints,998
 sunward_mru-d256,exceptions,8
-sunward_mru-d256,hold_slack_ns,0.009315
+sunward_mru-d256,hold_slack_ns,0.013637
 sunward_mru-d256,max_delays_ns,0.9398
 sunward_mru-d256,period_ns,0.9398
-sunward_mru-d256,power_mw,203.897
+sunward_mru-d256,power_mw,207.581
 sunward_mru-d256,rate_at_round_trip,100
-sunward_mru-d256,setup_slack_ns,0.032397
-sunward_mru-d256,synth_cells,59329
+sunward_mru-d256,setup_slack_ns,0.004684
+sunward_mru-d256,synth_cells,59642
 sunward_mru-d256,timed_endpoints,69484
-sunward_mru-d256,wire_length_um,977178
+sunward_mru-d256,wire_length_um,986649
 sunward_mru-eco,bench_ack_to_retire_cycles,7
 sunward_mru-eco,bench_ingress_to_flit_cycles,8
 sunward_mru-eco,bench_line_rate_pct,77.75
