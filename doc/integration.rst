@@ -582,9 +582,9 @@ with the divider inside. The session that writes the views measures the
 arrival at its corner on the built tree, as the sign-off and the project's own
 checks do (the Sunward-MRU specification, section Port budgets), and ``make
 port_budget_report`` checks the block constraints on the routed layout at SS
-and FF. On release 2.0.1's layout with the sign-off's parasitics the arrival
-is 127.6 ps for ``clk_div2`` and 198.2 ps for ``clk_div4`` at SS, and 81.1 and
-124.4 ps at FF. The sign-off judges the block constraints.
+and FF. On release 2.1's layout with the sign-off's parasitics the arrival is
+122.2 ps for ``clk_div2`` and 184.9 ps for ``clk_div4`` at SS, and 76.1 and
+116.4 ps at FF (``runs/release-2.1.rst``). The sign-off judges the block constraints.
 
 The crossing report on release-1.0 (commit e08b0f2), worst over each pair of
 clocks:

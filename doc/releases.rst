@@ -77,12 +77,12 @@ specification's sections on releases 2.0, 2.0.1 and 2.1.
        proof and the pipeline model with release 2.0's admission)
      - ``runs/release-2.0.1.rst``
    * - 2.1
-     - not yet released
+     - ``914b9dd``
      - a flagged resync entry sets its region's bit on release, a check of
        the divided port budgets, and the sideband structure waiver named bit
        by bit, laid out afresh from synthesis in the same outline, keep-out,
        pins and supply grid
-     - not yet recorded
+     - ``runs/release-2.1.rst``
 
 The review cases named here are those of the Sunward-MRU design review.
 
@@ -213,8 +213,14 @@ What release 2.1 changes against 2.0.1:
   code bits 31 to 28 go unread fails the structure check, and the fault
   ``sideband_code_unread`` shows it,
 - the layout: synthesis, placement, clock tree, scan chains and routing are
-  new. Outline, keep-out, pins and pin order, clock sources, resets, budgets,
-  supply grid and SRAM views are those of release 2.0.1.
+  new. The routed ECO delays two first-level branches of the core tree and the
+  divider's phase registers, because the root's wire to the west branch runs
+  round the keep-out. Outline, keep-out, pins and pin order, clock sources,
+  resets, budgets, supply grid and SRAM views are those of release 2.0.1.
+
+``make signoff`` at ``5ee9cd6`` gave SIGNOFF PASS with 30 checks passed: setup
++4.7 ps, hold +13.6 ps, 207.6 mW, core skew 61.7 ps at SS and 70.6 ps at FF
+(``runs/release-2.1.rst``).
 
 
 Targets and results of the 1.x line

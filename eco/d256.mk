@@ -60,7 +60,7 @@ views_compare_2_0:
 # The routed layout's picture, reduced for the README and the run record.
 .PHONY: picture_2_0
 
-PICTURE_2_0 ?= runs/release-2.0.1.png
+PICTURE_2_0 ?= runs/release-2.1.png
 
 picture_2_0:
 	convert $(PNR_WORK)/reports/asap7/sunward_mru/$(D256_VARIANT)/final.png -resize 900x -colors 64 $(PICTURE_2_0)

@@ -28,6 +28,7 @@ d256-01       GDS, sign-off   -0.2        -0.2       +13.9      --        0     
 d256-02       GDS, sign-off   +32.4       0          +9.3       --        0      31,416
 release-2.0   GDS, sign-off   +32.4       0          +9.3       --        0      31,416
 release-2.0.1 GDS, sign-off   +32.4       0          +9.3       --        0      31,416
+release-2.1   GDS, sign-off   +4.7        0          +13.6      --        0      31,842
 ============= ==============  ==========  =========  =========  ========  =====  ===========
 
 release-1.1 is release-1.0's routed layout after the functional ECO of the resync walker
@@ -52,3 +53,8 @@ for byte.
 release-2.0.1 is release-2.0's layout rebuilt by the clean run of ``release-2.0.1.rst``, with
 the same synthesis netlist and routed DEF byte for byte and the same GDS apart from its
 write times.
+
+release-2.1 is the derivative with the resync walker's release change, laid out afresh
+(``release-2.1.rst``); its first layout signed off at +8.0 ps but missed the project's 80 ps
+core skew at FF (82.8 ps), which the routed ECO's tree balance mended. Its area is the clock
+tree report's cells and macros.
