@@ -36,7 +36,7 @@ release commit and stay outside `make signoff` and CI, and `signoff/pending` lis
 
 | release | state | commit | run record | change |
 |---|---|---|---|---|
-| 2.1 | signed off | see `runs/release-2.1.rst` | `runs/release-2.1.rst` | a flagged region stays dirty across a log clear; divided port budget check; sideband waiver bit by bit |
+| 2.1 | signed off | `914b9dd` | `runs/release-2.1.rst` | a flagged region stays dirty across a log clear; divided port budget check; sideband waiver bit by bit |
 | 2.0.1 | replaced by 2.1 (resync fault) | `36ae616` | `runs/release-2.0.1.rst` | the open verification items of release 2.0 settled: two runs, a proof and the pipeline model at release 2.0's admission |
 | 2.0 | replaced by 2.1 (resync fault) | `5ae7dfe` | `runs/release-2.0.rst` | `TRACKER_DEPTH` 256 and the admission change, laid out afresh from synthesis |
 | 1.2 | not signed off (resync fault, line rate) | `da1e4c9` | `runs/release-1.2.rst` | functional ECO of the ingress on release 1.1 (RR-1 to RR-5) |
