@@ -4,9 +4,7 @@ marked while path B is down is taken by the copy engine, which holds its done wh
 software clears the log and two lines of the region are written and complete. The done is
 then sent for one cycle, and the region must be offered again within 8,000 cycles, more
 than a scan of the whole log. It is tried for four regions with the lines after the
-LOG_CLEAR and for two with the lines before it. The reference model takes a region in the
-table as clean after a log clear, so the run tells it that the flagged region is dirty
-before the done.
+LOG_CLEAR and for two with the lines before it.
 
 In mark_after_clear a region marked while one path is down is copied, the path goes down
 again before the done, and the entry is released with a clear. A line of the region is then
@@ -19,7 +17,7 @@ with each path in turn.
 
 --- a/tb/sunward_mru_tb.sv
 +++ b/tb/sunward_mru_tb.sv
-@@ -2692,6 +2692,137 @@
+@@ -2692,6 +2692,135 @@
      drain_and_pass();
    endtask
  
@@ -74,8 +72,6 @@ with each path in turn.
 +    wait_cycles(20);
 +
 +    // the done, for one cycle
-+    // Ports and registers, Region stream: a flagged region is offered again after its done.
-+    model.touch_region(region, cycle);
 +    copy_hold = 1'b0;
 +    send_done(region);
 +    done_at = cycle + 1;
@@ -157,7 +153,7 @@ with each path in turn.
    // A second done for a region is sent at a sweep of delays after retirement passes the hold
    // point of its first done. Taken before the entry is released, it restarts the wait, so a
    // write allocated before it keeps the region dirty. From the release cycle on it is refused
-@@ -3017,6 +3148,24 @@
+@@ -3017,6 +3146,24 @@
          drain_and_pass();
        end
        "occupancy_top": begin bring_up(1, 1, 1); run_occupancy_top(); end

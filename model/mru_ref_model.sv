@@ -124,6 +124,7 @@ package mru_ref_model;
     longint      line_accept[longint];
     longint      head;                    // lines accepted
     longint      completed;               // completions seen
+    longint      shown_at[longint];       // edge at which each line's tag appeared
     string       error;
 
     path_state_e state[2];
@@ -151,6 +152,7 @@ package mru_ref_model;
     longint      copy_mark[int];
     int          outstanding[int];
     longint      last_complete[int];
+    longint      done_head[int];          // lines accepted when the done came, the entry's hold point
     longint      streamed;
     longint      clear_start;             // the last log clear began here
     longint      loss_from[2];
@@ -196,22 +198,45 @@ package mru_ref_model;
       outstanding.delete();
       stream_cycle.delete();
       done_cycle.delete();
+      done_head.delete();
+      shown_at.delete();
       last_complete.delete();
       streamed = 0;
     endfunction
 
-    // Marks made after the clear began are kept, since the sweep holds them. A region in the table
-    // is clean after the clear even if its flag is set, until it is streamed again.
+    // Marks made after the clear began are kept, since the sweep holds them. A region whose table
+    // entry was released before the clear is clean after it until it is streamed again. An entry
+    // still held keeps its flag, set before or after the clear, and its release sets the region's
+    // bit again after the sweep, so the region is streamed after its done. Where the release may
+    // have come just before the clear, a second stream is allowed but not required.
     function void log_cleared(longint start);
       int regions [$];
+      bit held [int];
       all_dirty = 0;
       clear_start = start;
-      foreach (dirty_cycle[region]) if (dirty_cycle[region] < start) regions.push_back(region);
+      foreach (stream_cycle[region]) begin
+        if (entry_held_at(region, start)) held[region] = 1;
+        else cleared_stream[region] = stream_cycle[region];
+      end
+      foreach (dirty_cycle[region]) if (dirty_cycle[region] < start && !held.exists(region)) regions.push_back(region);
       foreach (regions[i]) dirty_cycle.delete(regions[i]);
       regions.delete();
       foreach (need_stream_after[region]) if (need_stream_after[region] < start) regions.push_back(region);
       foreach (regions[i]) need_stream_after.delete(regions[i]);
-      foreach (stream_cycle[region]) cleared_stream[region] = stream_cycle[region];
+    endfunction
+
+    // The region's table entry may have been held when the clear began: its copy is open, its done
+    // came after the clear or a few cycles before it, or a line allocated before the done retired
+    // after the clear began.
+    function bit entry_held_at(int region, longint start);
+      longint last;
+      if (in_copy.exists(region) && in_copy[region]) return 1;
+      if (!done_cycle.exists(region) || done_cycle[region] < stream_cycle[region]) return 0;
+      if (done_cycle[region] >= start - 8) return 1;
+      last = done_head[region] - 1;
+      if (last < 0) return 0;
+      if (last >= completed) return 1;
+      return shown_at.exists(last) && shown_at[last] >= start - 8;
     endfunction
 
     // Lines accepted within a few cycles of the write may take either base.
@@ -432,8 +457,10 @@ package mru_ref_model;
       foreach_region_retire(line.region, cycle);
       foreach_region_retire(line.region_other, cycle);
       if (line.region_other < 0) retired_in_copy(line.region, line.accept_cycle, shown);
+      shown_at[completed] = shown;
       completed++;
       if (completed > 1024 && lines.exists(completed - 1024)) lines.delete(completed - 1024);
+      if (completed > 1024 && shown_at.exists(completed - 1024)) shown_at.delete(completed - 1024);
       return 1;
     endfunction
 
@@ -483,16 +510,20 @@ package mru_ref_model;
                    && accept < done_cycle[region] - 4) begin
         if (!need_stream_after.exists(region) || need_stream_after[region] < done_cycle[region])
           need_stream_after[region] = done_cycle[region];
+        touch_region(region, shown);
       end
     endfunction
 
     // A write or a mark during the copy keeps the region dirty, so it is streamed again.
+    // The flagged release sets the region's bit.
     function void region_done(int region, longint cycle);
       in_copy[region] = 0;
       done_cycle[region] = cycle;
+      done_head[region] = head;
       if (!cleared_copy(region)) begin
         if (copy_write.exists(region) && copy_write[region] < cycle - 4) need_stream_after[region] = cycle;
         if (copy_mark.exists(region) && copy_mark[region] + 400 < cycle) need_stream_after[region] = cycle;
+        if (need_stream_after.exists(region) && need_stream_after[region] == cycle) touch_region(region, cycle);
       end
       copy_write.delete(region);
       copy_mark.delete(region);

@@ -18,9 +18,11 @@ Causes and fixes
   ``flag_across_clear`` follows the fault's input for six regions. On the unmended copy it
   fails: ``region 20547, flagged after the LOG_CLEAR at cycle 1760, was not offered again in
   8000 cycles after its done at cycle 2074``. With the mend the region returns about 5,070
-  cycles after its done. The locked reference model takes a flagged region as clean after a
-  log clear, so the run tells the model that the region is dirty. Without that, the model
-  rejects the re-offer as "streamed but never marked".
+  cycles after its done. The locked reference model of this release took a flagged region
+  as clean after a log clear, so the run told the model that the region was dirty; without
+  that, the model rejected the re-offer as "streamed but never marked". The locked model
+  that followed keeps such a region dirty, and the run no longer tells it
+  (``runs/model-2.1.rst``).
 - A mutant that the first sign-off left alive, bank 2's filter clear term inverted, gets the
   run ``mark_after_clear``. With the mutant, the filter keeps a cleared region, and the
   region's next mark is skipped. The planted fault ``filter_kept_after_clear`` fails it on

@@ -20,7 +20,7 @@ completion's read pointer (`eco/rtl_2_0_admission.patch`), and a resync walker t
 a flagged region's log bit when it releases its entry (`eco/rtl_2_1_flag.patch`). Without
 that, a region written while the copy engine held it was never offered again if software
 cleared the log during the copy, so the replicas could differ while the log was clean. The
-bench run `flag_across_clear` checks it. Release 2.1 is laid out afresh from synthesis in
+bench run `flag_across_clear` checks it, and so does the reference model. Release 2.1 is laid out afresh from synthesis in
 release 1.2's outline, keep-out, pins and supply grid, and judged by
 `signoff/sunward_mru_d256.toml` as `sunward_mru-d256`, a variant of `sunward_mru`, so the
 locked limits apply in full. The record is `runs/release-2.1.rst`.
