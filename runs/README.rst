@@ -58,3 +58,7 @@ release-2.1 is the derivative with the resync walker's release change, laid out 
 (``release-2.1.rst``); its first layout signed off at +8.0 ps but missed the project's 80 ps
 core skew at FF (82.8 ps), which the routed ECO's tree balance mended. Its area is the clock
 tree report's cells and macros.
+
+``model-2.1.rst`` records no layout and has no row: it holds the function checks of
+release 2.1's sources on the locked reference model that keeps a flagged region dirty
+across a log clear.
